@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------------
+// regfile_64x64.v : wrapper for the 64x64 1R1W register file
+// ----------------------------------------------------------------------------
+
+module regfile_64x64 (
+  input         clk,
+  input         write_enable,
+  input  [5:0]  write_address,
+  input  [63:0] write_data,
+  input         read_enable,
+  input  [5:0]  read_address,
+  output [63:0] read_data
+);
+
+  // Whole-word writes only
+  fakeregfile_64x64 u_mem (
+    .rdata_out (read_data),
+    .raddr_in  (read_address),
+    .ren_in    (read_enable),
+    .rclk      (clk),
+    .waddr_in  (write_address),
+    .wen_in    (write_enable),
+    .wclk      (clk),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule

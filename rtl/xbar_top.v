@@ -179,6 +179,35 @@ module xbar_top (
     assign eng_dec1_wr_ready = hub_eng_dec1_wr_ready & stream_enable;
     assign ing_wr_ready = hub_ing_wr_ready & stream_enable;
 
+    // Response valid and write idle masking
+    wire hub_eng_det0_rd0_rsp_valid;
+    wire hub_eng_det0_rd1_rsp_valid;
+    wire hub_eng_det1_rd0_rsp_valid;
+    wire hub_eng_det1_rd1_rsp_valid;
+    wire hub_eng_dec0_rd0_rsp_valid;
+    wire hub_eng_dec0_rd1_rsp_valid;
+    wire hub_eng_dec1_rd0_rsp_valid;
+    wire hub_eng_dec1_rd1_rsp_valid;
+    wire hub_eng_det0_wr_idle;
+    wire hub_eng_det1_wr_idle;
+    wire hub_eng_dec0_wr_idle;
+    wire hub_eng_dec1_wr_idle;
+    wire hub_ing_wr_idle;
+
+    assign eng_det0_rd0_rsp_valid = hub_eng_det0_rd0_rsp_valid & stream_enable;
+    assign eng_det0_rd1_rsp_valid = hub_eng_det0_rd1_rsp_valid & stream_enable;
+    assign eng_det1_rd0_rsp_valid = hub_eng_det1_rd0_rsp_valid & stream_enable;
+    assign eng_det1_rd1_rsp_valid = hub_eng_det1_rd1_rsp_valid & stream_enable;
+    assign eng_dec0_rd0_rsp_valid = hub_eng_dec0_rd0_rsp_valid & stream_enable;
+    assign eng_dec0_rd1_rsp_valid = hub_eng_dec0_rd1_rsp_valid & stream_enable;
+    assign eng_dec1_rd0_rsp_valid = hub_eng_dec1_rd0_rsp_valid & stream_enable;
+    assign eng_dec1_rd1_rsp_valid = hub_eng_dec1_rd1_rsp_valid & stream_enable;
+    assign eng_det0_wr_idle = hub_eng_det0_wr_idle & stream_enable;
+    assign eng_det1_wr_idle = hub_eng_det1_wr_idle & stream_enable;
+    assign eng_dec0_wr_idle = hub_eng_dec0_wr_idle & stream_enable;
+    assign eng_dec1_wr_idle = hub_eng_dec1_wr_idle & stream_enable;
+    assign ing_wr_idle = hub_ing_wr_idle & stream_enable;
+
     // ------------------------------------------------------------------------
     // Register port and configuration
     // ------------------------------------------------------------------------
@@ -395,76 +424,76 @@ module xbar_top (
         .eng_det0_rd0_req_valid (eng_det0_rd0_req_valid),
         .eng_det0_rd0_req_ready (hub_eng_det0_rd0_req_ready),
         .eng_det0_rd0_req_addr  (eng_det0_rd0_req_addr),
-        .eng_det0_rd0_rsp_valid (eng_det0_rd0_rsp_valid),
+        .eng_det0_rd0_rsp_valid (hub_eng_det0_rd0_rsp_valid),
         .eng_det0_rd0_rsp_ready (eng_det0_rd0_rsp_ready),
         .eng_det0_rd0_rsp_data  (eng_det0_rd0_rsp_data),
         .eng_det0_rd1_req_valid (eng_det0_rd1_req_valid),
         .eng_det0_rd1_req_ready (hub_eng_det0_rd1_req_ready),
         .eng_det0_rd1_req_addr  (eng_det0_rd1_req_addr),
-        .eng_det0_rd1_rsp_valid (eng_det0_rd1_rsp_valid),
+        .eng_det0_rd1_rsp_valid (hub_eng_det0_rd1_rsp_valid),
         .eng_det0_rd1_rsp_ready (eng_det0_rd1_rsp_ready),
         .eng_det0_rd1_rsp_data  (eng_det0_rd1_rsp_data),
         .eng_det0_wr_valid      (eng_det0_wr_valid),
         .eng_det0_wr_ready      (hub_eng_det0_wr_ready),
         .eng_det0_wr_addr       (eng_det0_wr_addr),
         .eng_det0_wr_data       (eng_det0_wr_data),
-        .eng_det0_wr_idle       (eng_det0_wr_idle),
+        .eng_det0_wr_idle       (hub_eng_det0_wr_idle),
         .eng_det1_rd0_req_valid (eng_det1_rd0_req_valid),
         .eng_det1_rd0_req_ready (hub_eng_det1_rd0_req_ready),
         .eng_det1_rd0_req_addr  (eng_det1_rd0_req_addr),
-        .eng_det1_rd0_rsp_valid (eng_det1_rd0_rsp_valid),
+        .eng_det1_rd0_rsp_valid (hub_eng_det1_rd0_rsp_valid),
         .eng_det1_rd0_rsp_ready (eng_det1_rd0_rsp_ready),
         .eng_det1_rd0_rsp_data  (eng_det1_rd0_rsp_data),
         .eng_det1_rd1_req_valid (eng_det1_rd1_req_valid),
         .eng_det1_rd1_req_ready (hub_eng_det1_rd1_req_ready),
         .eng_det1_rd1_req_addr  (eng_det1_rd1_req_addr),
-        .eng_det1_rd1_rsp_valid (eng_det1_rd1_rsp_valid),
+        .eng_det1_rd1_rsp_valid (hub_eng_det1_rd1_rsp_valid),
         .eng_det1_rd1_rsp_ready (eng_det1_rd1_rsp_ready),
         .eng_det1_rd1_rsp_data  (eng_det1_rd1_rsp_data),
         .eng_det1_wr_valid      (eng_det1_wr_valid),
         .eng_det1_wr_ready      (hub_eng_det1_wr_ready),
         .eng_det1_wr_addr       (eng_det1_wr_addr),
         .eng_det1_wr_data       (eng_det1_wr_data),
-        .eng_det1_wr_idle       (eng_det1_wr_idle),
+        .eng_det1_wr_idle       (hub_eng_det1_wr_idle),
         .eng_dec0_rd0_req_valid (eng_dec0_rd0_req_valid),
         .eng_dec0_rd0_req_ready (hub_eng_dec0_rd0_req_ready),
         .eng_dec0_rd0_req_addr  (eng_dec0_rd0_req_addr),
-        .eng_dec0_rd0_rsp_valid (eng_dec0_rd0_rsp_valid),
+        .eng_dec0_rd0_rsp_valid (hub_eng_dec0_rd0_rsp_valid),
         .eng_dec0_rd0_rsp_ready (eng_dec0_rd0_rsp_ready),
         .eng_dec0_rd0_rsp_data  (eng_dec0_rd0_rsp_data),
         .eng_dec0_rd1_req_valid (eng_dec0_rd1_req_valid),
         .eng_dec0_rd1_req_ready (hub_eng_dec0_rd1_req_ready),
         .eng_dec0_rd1_req_addr  (eng_dec0_rd1_req_addr),
-        .eng_dec0_rd1_rsp_valid (eng_dec0_rd1_rsp_valid),
+        .eng_dec0_rd1_rsp_valid (hub_eng_dec0_rd1_rsp_valid),
         .eng_dec0_rd1_rsp_ready (eng_dec0_rd1_rsp_ready),
         .eng_dec0_rd1_rsp_data  (eng_dec0_rd1_rsp_data),
         .eng_dec0_wr_valid      (eng_dec0_wr_valid),
         .eng_dec0_wr_ready      (hub_eng_dec0_wr_ready),
         .eng_dec0_wr_addr       (eng_dec0_wr_addr),
         .eng_dec0_wr_data       (eng_dec0_wr_data),
-        .eng_dec0_wr_idle       (eng_dec0_wr_idle),
+        .eng_dec0_wr_idle       (hub_eng_dec0_wr_idle),
         .eng_dec1_rd0_req_valid (eng_dec1_rd0_req_valid),
         .eng_dec1_rd0_req_ready (hub_eng_dec1_rd0_req_ready),
         .eng_dec1_rd0_req_addr  (eng_dec1_rd0_req_addr),
-        .eng_dec1_rd0_rsp_valid (eng_dec1_rd0_rsp_valid),
+        .eng_dec1_rd0_rsp_valid (hub_eng_dec1_rd0_rsp_valid),
         .eng_dec1_rd0_rsp_ready (eng_dec1_rd0_rsp_ready),
         .eng_dec1_rd0_rsp_data  (eng_dec1_rd0_rsp_data),
         .eng_dec1_rd1_req_valid (eng_dec1_rd1_req_valid),
         .eng_dec1_rd1_req_ready (hub_eng_dec1_rd1_req_ready),
         .eng_dec1_rd1_req_addr  (eng_dec1_rd1_req_addr),
-        .eng_dec1_rd1_rsp_valid (eng_dec1_rd1_rsp_valid),
+        .eng_dec1_rd1_rsp_valid (hub_eng_dec1_rd1_rsp_valid),
         .eng_dec1_rd1_rsp_ready (eng_dec1_rd1_rsp_ready),
         .eng_dec1_rd1_rsp_data  (eng_dec1_rd1_rsp_data),
         .eng_dec1_wr_valid      (eng_dec1_wr_valid),
         .eng_dec1_wr_ready      (hub_eng_dec1_wr_ready),
         .eng_dec1_wr_addr       (eng_dec1_wr_addr),
         .eng_dec1_wr_data       (eng_dec1_wr_data),
-        .eng_dec1_wr_idle       (eng_dec1_wr_idle),
+        .eng_dec1_wr_idle       (hub_eng_dec1_wr_idle),
         .ing_wr_valid           (ing_wr_valid),
         .ing_wr_ready           (hub_ing_wr_ready),
         .ing_wr_addr            (ing_wr_addr),
         .ing_wr_data            (ing_wr_data),
-        .ing_wr_idle            (ing_wr_idle),
+        .ing_wr_idle            (hub_ing_wr_idle),
         .port_hold              (port_hold),
         .busy                   (hub_busy),
         .cfg_mode               (cfg_mode),

@@ -143,19 +143,20 @@ stable until that transfer, unless ``rst_core_n`` is asserted. ``rsp_ready``
 can be held low for any time, and this stalls only that stream.
 
 The response of a read whose request transfers at edge n is presented
-(``rsp_valid`` high with its data) at edge n+12 at the earliest. It is
-presented at exactly edge n+12 when the read is uncontended, which means that
+(``rsp_valid`` high with its data) at edge n+13 at the earliest. It is
+presented at exactly edge n+13 when the read is uncontended, which means that
 all of the following hold:
 
 * no request of another stream goes to the read's bank while the read is in
   flight,
-* every earlier response of the stream has transferred before edge n+12,
+* every earlier response of the stream has transferred before edge n+13,
 * the block stays in RUN (see `Idle and Clock Gating`_),
 * in circulant order, the stream already holds the read's schedule entry
   (see `Circulant order`_).
 
-A read stream has at most 16 reads outstanding, counted from the transfer of
-the request to the transfer of its response. With ``rsp_ready`` high and no
+A read stream has at most 22 reads outstanding, counted from the transfer of
+the request to the transfer of its response. Sixteen of them hold a reorder
+slot, and up to six more wait in the port and address generation stages. With ``rsp_ready`` high and no
 contention, a stream alone sustains one beat per cycle, each read with the
 latency above.
 
@@ -412,10 +413,11 @@ returns to RUN. A value of 0 in IDLE_TIME acts as 1. With idle_enable clear
 the block stays in RUN. The write-stream ``idle`` outputs stay high in HOLD,
 GATED and WAKE, and no response is pending in those states.
 
-HOLD is entered no earlier than IDLE_TIME cycles after the last activity, and
-with no later activity no later than IDLE_TIME + 8 cycles after it, where a
-register access counts as active until 4 ``clk_reg`` cycles after ``reg_ack``
-falls.
+HOLD is entered no earlier than IDLE_TIME cycles after the last stream
+activity, and with no later activity no later than IDLE_TIME + 8 cycles after
+it. A register access keeps the block out of HOLD until at least IDLE_TIME
+cycles after ``reg_ack`` rises, and it no longer delays HOLD by more than
+IDLE_TIME + 8 cycles once ``reg_ack`` has fallen.
 
 A stream valid that is first high at edge v while the block is in HOLD,
 GATED or WAKE, or in the cycle in which the block enters HOLD or closes the

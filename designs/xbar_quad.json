@@ -1,0 +1,64 @@
+{
+  "top": "xbar_quad",
+  "files": [
+    "rtl/lib/sram_256x64.v",
+    "rtl/quad_*.v",
+    "rtl/xbar_quad.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "quad_tb",
+    "files": [
+      "tb/quad_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
+    "data": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=latency",
+      "+test=b2b",
+      "+test=age",
+      "+test=ties",
+      "+test=random",
+      "+test=saturate",
+      "+test=rw",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+5"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/quad_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/xbar_quad/config.mk",
+    "sdc": [
+      "constraints/xbar_quad.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,175 @@
+==============================
+Atacamite-XBAR Design Review
+==============================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, working concrete cases through it. A second set of
+cases was taken from a later reading of the plan, and a few more faults were
+found while the models, RTL and benches were written. Each row below gives the
+failing case, its severity, the fix or the reason for none, and the test or run
+that covers it. Bench runs are named by their plusargs (``xbar_tb +test=fence``)
+and runs of the flow by their record in ``runs/``.
+
+
+1 First Review
+==============
+
+The table below keeps the cases of the first review.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 5 8 29 29 29
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - R1
+     - high
+     - A write waits behind an older head while a younger read of the same address from another stream is granted first and returns old data.
+     - Order between streams is free. Each write stream has a registered ``idle``, and a read accepted after ``idle`` was high returns the written data.
+     - ``xbar_tb +test=fence``: fenced read returns new data, unfenced read takes either value
+   * - R2
+     - medium
+     - With the first hash a 64 x 64 interleave stays in one quad for runs of four beats, and the rate falls to 0.50 at depth 3.
+     - The quad is the XOR of all six 2-bit address fields and the bank the XOR of three. The claim that every power-of-two stride changes quad on every beat is not exact (see N1).
+     - ``xbar_tb +test=orders`` and ``+test=workload``; the rate table of the Atacamite-XBAR Models, section Rate Run
+   * - R3
+     - high
+     - Landing of four quads' returns needs about 9,000 flops at K = 16 and L = K.
+     - L = 3K/4 + 1 = 13 per stream, K = 16 from the rate run; the landing count is checked in every trace run. The hub is larger than the plan's estimate (see N2).
+     - ``xbar_tb +test=landing_burst`` (peak occupancy against 13 in the trace harness); hub cell count in ``runs/``
+   * - R4
+     - medium
+     - The top kept a 10,000-cell estimate with no logic to fill it.
+     - The return spine is the top's wiring and repeaters; the landing sits in the hub.
+     - Top synthesis cell count in ``runs/``
+   * - R5
+     - low
+     - The reorder buffer is read on the edge after its write, so the hub return path is four cycles.
+     - The pipeline has r0 to r3 and no bypass. The uncontended latency is 13 edges, port to port.
+     - ``xbar_tb +test=latency``: exactly n + 13
+   * - R6
+     - high
+     - The kit's fakeram models OR new data into the old word, and the register file's model has the wrong ports.
+     - Own models of the three macros with the Liberty pin lists and plain overwrite.
+     - ``xbar_tb +test=rewrite`` (one word rewritten, every reorder slot used twice)
+   * - R7
+     - medium
+     - An acknowledge in flight when ``rst_core_n`` asserts reaches ``reg_ack`` after the core has reset, so a lost write is reported done.
+     - The front end takes the core reset through an asynchronously asserted synchronizer, never acknowledges in reset and repeats the access.
+     - ``xbar_tb +test=reset_min`` (core reset in each clk_reg cycle of a transfer) and ``+test=resets``
+   * - R8
+     - high
+     - With the root gates closed nothing near the pins sees a new valid.
+     - Wake-up sampling flops on the ungated clock beside the pins, OR pipelined to the idle controller; wake-up within 12 cycles.
+     - ``xbar_tb +test=wake`` (a valid in the cycle the gates close and in each cycle of the wake-up)
+   * - R9
+     - medium
+     - A schedule entry held by a stream is rewritten and the stream keeps the old copy.
+     - A table write that hits a held entry updates the copy.
+     - ``xbar_tb +test=schedule``
+   * - R10
+     - medium
+     - The B1 override adds a gate to every grant of a loop closed at zero slack.
+     - The A0 loop keeps at least 25 ps of setup slack at the slow corner.
+     - Loop slack in each quad run record in ``runs/``
+   * - R11
+     - high
+     - The hub's all-to-all wiring needs about 1,700 vertical wires against about 1,400 tracks.
+     - The first global route of the hub decides its width.
+     - The hub global-route record in ``runs/``
+   * - R12
+     - high
+     - With registers on both sides of the link the credit loop is 7 cycles and the rate 0.86.
+     - The link register drives the queue write and the credit flop drives the hub's counter: a 4-cycle loop.
+     - Rate table of the models; Murphi model ``credit_link``; ``xbar_tb +test=workload``
+   * - R13
+     - medium
+     - The plan put the top's grid on M8 and M9.
+     - The top's grid ends on M7, whose straps are the block's supply pins.
+     - Top power-grid stage; IR analysis not run yet
+   * - R14
+     - low
+     - The top's own registers sit about 300 ps ahead of the partitions' leaves.
+     - Top registers on a branch padded to the partitions' mean leaf arrival.
+     - Not built yet: clock tree synthesis comes with the first routed pass
+   * - R15
+     - low
+     - A B1 starvation case was looked for at depths 3 to 6 and not found.
+     - None at the time. See N3: at depth 6 one is possible.
+     - Murphi model ``quad_pipe`` (B1 bound of one pass at its size)
+
+
+
+2 Second Review
+===============
+
+Two cases were found by a second reading of the plan. Both held for the plan
+and are fixed in the design.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 8 29 29 29
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - S1
+     - high
+     - A table write lands one cycle after the SRAM is clocked for a stream's fetch of the same entry, and the stream keeps the stale fetch.
+     - The hub compares each table write with fetches in flight as well as held entries and replaces the fetched data.
+     - ``xbar_tb +test=schedule`` (an entry rewritten as it is fetched)
+   * - S2
+     - high
+     - A core reset clears the table index, so a TBL_DATA write repeated after the reset lands in entry 0.
+     - Table select and index live in the clk_reg front end, reset only by ``rst_reg_n``, and travel with every table access.
+     - ``xbar_tb +test=reset_min`` (TBL_DATA write cut by a core reset reaches the indexed entry)
+
+
+
+3 Findings During Design
+========================
+
+The cases below were found while the models, RTL and benches were written.
+
+.. list-table:: Findings during design
+   :header-rows: 1
+   :widths: 5 8 29 29 29
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - N1
+     - low
+     - Stride 256 starting at ``A[9:8]`` = 3 with ``A[11:10]`` odd stays in one quad, so one pair of successive beats in eight shares a quad.
+     - None needed: the rate is met. The interface states the true bound (at most one pair of successive beats in eight).
+     - Rate table of the models
+   * - N2
+     - medium
+     - The eight 13-entry landings take about 29,700 cells, against about 12,000 in the plan.
+     - Open. The hub synthesizes to about 49,000 cells, above the limits' planned 44,000 and within sign-off's 1.5 times that.
+     - Hub synthesis record in ``runs/``
+   * - N3
+     - medium
+     - In B1 at depth 6 the ingest queue can hold three entries and still win every cycle, so an older head on that bank can starve.
+     - Open for the B1 revision; the design runs at depth 4, where the longest wait seen was 118 cycles. Arrival stamps would also wrap there, so age order is kept as a slot matrix.
+     - Scratch B1 wait model in the quad's trial; Murphi ``quad_pipe`` at its size
+   * - N4
+     - medium
+     - A fenced read that waits for a credit can be overtaken by a later write of the same writer to the same address.
+     - The interface keeps "unless another write to the same address is granted in between".
+     - ``xbar_tb +test=fence``
+   * - N5
+     - low
+     - On uniformly random addresses the slowest stream reaches 88% at K = 16, below the 90% target.
+     - None: the requirement's workload is the engines' orders on hashed addresses, which reach 97.8%. K = 24 would give 92.9%.
+     - Rate table of the models
+
+
+No requirement was eased by these reviews.

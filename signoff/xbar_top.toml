@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# xbar_top.toml : sign-off configuration of the crossbar top level
+# ----------------------------------------------------------------------------
+
+include = "signoff/xbar_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/xbar_top/1_synth.v"
+odb   = "build/xbar_top/6_final.odb"
+gds   = "build/xbar_top/6_final.gds"
+
+# Hardened partitions, views from their own runs
+[[macro]]
+name = "xbar_hub"
+lef  = "build/xbar_hub/views/xbar_hub.lef"
+gds  = "build/xbar_hub/6_final.gds"
+lib  = { slow = "build/xbar_hub/views/xbar_hub_slow.lib", fast = "build/xbar_hub/views/xbar_hub_fast.lib" }
+
+[[macro]]
+name = "xbar_quad"
+lef  = "build/xbar_quad/views/xbar_quad.lef"
+gds  = "build/xbar_quad/6_final.gds"
+lib  = { slow = "build/xbar_quad/views/xbar_quad_slow.lib", fast = "build/xbar_quad/views/xbar_quad_fast.lib" }
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/xbar_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xbar_top.sdc"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis"
+
+# Inputs that the specification calls asynchronous
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, released through the reset synchronizers"

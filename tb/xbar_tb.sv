@@ -357,7 +357,7 @@ module xbar_tb;
 
   read_expect expect_q [LANES][$];
 
-  function automatic bit contains(ref bit [63:0] values[$], input bit [63:0] value);
+  function automatic bit contains(input bit [63:0] values[$], input bit [63:0] value);
     foreach (values[i])
       if (values[i] == value)
         return 1;

@@ -10,6 +10,40 @@ synth = "build/xbar_hub/1_synth.v"
 odb   = "build/xbar_hub/6_final.odb"
 gds   = "build/xbar_hub/6_final.gds"
 
+# Port budgets. Engine streams: the top's 470 ps and its port buffer and wire
+# to the hub's edge. Ingest: the top's 645 ps and the same. Links and the
+# top's controls: the hub's share of a register-to-register path (sender
+# 300 ps, channel and skew 50 ps, receiver 791 ps).
+[[timing.port]]
+name      = ["eng_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+
+[[timing.port]]
+name      = ["ing_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.695]
+output_ns = [0.0, 0.695]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.350]
+output_ns = [0.0, 0.841]
+
+# Scan shift: every port at half the shift period
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.v"]

@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------------------
+# flow.mk : synthesis and physical stages of each level
+# ----------------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT   := $(abspath $(FLOW_ROOT)/..)
+
+# The platform overwrites DONT_USE_CELLS, so it is passed on the command line.
+# DFFHQx4 has no scan twin and Yosys would map every flop to it. ABC maps
+# half the cells to SLVT when it may, so synthesis does without it and the
+# stages swap it in by slack, within the specification's 25%.
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=4
+OPENROAD = openroad -no_init -no_splash -exit -threads 4
+TIMED    = /usr/bin/time -f '%C: %e s, %M kB'
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Content hashes
+# ----------------------------------------------------------------------------
+
+# $(call content_hash,FILES,TEXT) rewrites the target only when the content of
+# the files or the text changed, so a stage never reruns on a new date alone.
+define content_hash
+	@mkdir -p $(dir $@)
+	@(sha256sum $(1); echo '$(2)') | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+# $(call level_rules,SHORT,DESIGN); CONFIG and BUILD may be overridden as
+# SHORT_CONFIG and SHORT_BUILD. The flow's vars target appends to its files,
+# so they are removed before each write.
+define level_rules
+$(1)_CONFIG ?= $(FLOW_ROOT)/$(2)/config.mk
+$(1)_BUILD  ?= $(PROJECT)/build/$(2)
+$(1)_ORFS    = $$(ORFS) DESIGN_CONFIG=$$(abspath $$($(1)_CONFIG)) WORK_HOME=$$(abspath $$($(1)_BUILD))/orfs
+$(1)_RESULTS = $$(abspath $$($(1)_BUILD))/orfs/results/asap7/$(2)/base
+$(1)_STAGE   = LEVEL_VARS=$$($(1)_BUILD)/vars.tcl $$(TIMED)
+$(1)_LOG     = $$($(1)_BUILD)/logs
+
+$$($(1)_BUILD)/synth.sha: FORCE
+	$$(call content_hash,$$($(1)_CONFIG) $$(shell $$($(1)_ORFS) -s print-VERILOG_FILES | sed 's/^VERILOG_FILES://') \
+	    $$(wildcard $(PROJECT)/rtl/*.vh),$$(SYNTH_DONT_USE))
+
+$$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/synth.sha
+	@mkdir -p $$($(1)_LOG)
+	$$($(1)_ORFS) clean_synth
+	$$(TIMED) $$($(1)_ORFS) DONT_USE_CELLS='$$(SYNTH_DONT_USE)' $$($(1)_RESULTS)/1_2_yosys.v \
+	    > $$($(1)_LOG)/1_synth.log 2>&1
+	rm -f $$(abspath $$($(1)_BUILD))/orfs/objects/asap7/$(2)/base/vars.*
+	$$($(1)_ORFS) DONT_USE_CELLS='$$(FLOW_DONT_USE)' vars
+	cp $$(abspath $$($(1)_BUILD))/orfs/objects/asap7/$(2)/base/vars.tcl $$($(1)_BUILD)/vars.tcl
+	cp $$($(1)_RESULTS)/1_2_yosys.v $$@
+
+$$($(1)_BUILD)/floorplan.sha: FORCE | $$($(1)_BUILD)/1_synth.v
+	$$(call content_hash,$$($(1)_BUILD)/1_synth.v $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
+	    $(FLOW_ROOT)/link.tcl $(FLOW_ROOT)/$(2)/floorplan.tcl)
+
+$$($(1)_BUILD)/2_floorplan.odb: $$($(1)_BUILD)/floorplan.sha
+	STAGE_IN=$$($(1)_BUILD)/1_synth.v STAGE_OUT=$$@ $$($(1)_STAGE) \
+	    $$(OPENROAD) $(FLOW_ROOT)/$(2)/floorplan.tcl > $$($(1)_LOG)/2_floorplan.log 2>&1
+
+$$($(1)_BUILD)/pdn.sha: FORCE | $$($(1)_BUILD)/2_floorplan.odb
+	$$(call content_hash,$$($(1)_BUILD)/2_floorplan.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
+	    $(FLOW_ROOT)/pdn.tcl)
+
+$$($(1)_BUILD)/3_pdn.odb: $$($(1)_BUILD)/pdn.sha
+	STAGE_IN=$$($(1)_BUILD)/2_floorplan.odb STAGE_OUT=$$@ $$($(1)_STAGE) \
+	    $$(OPENROAD) $(FLOW_ROOT)/pdn.tcl > $$($(1)_LOG)/3_pdn.log 2>&1
+
+$$($(1)_BUILD)/tap.sha: FORCE | $$($(1)_BUILD)/3_pdn.odb
+	$$(call content_hash,$$($(1)_BUILD)/3_pdn.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
+	    $(FLOW_ROOT)/tap.tcl)
+
+$$($(1)_BUILD)/4_tap.odb: $$($(1)_BUILD)/tap.sha
+	STAGE_IN=$$($(1)_BUILD)/3_pdn.odb STAGE_OUT=$$@ $$($(1)_STAGE) \
+	    $$(OPENROAD) $(FLOW_ROOT)/tap.tcl > $$($(1)_LOG)/4_tap.log 2>&1
+
+$$($(1)_BUILD)/global_place.sha: FORCE | $$($(1)_BUILD)/4_tap.odb
+	$$(call content_hash,$$($(1)_BUILD)/4_tap.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
+	    $(FLOW_ROOT)/global_place.tcl $(PROJECT)/constraints/$(2).sdc)
+
+$$($(1)_BUILD)/5_global_place.odb: $$($(1)_BUILD)/global_place.sha
+	STAGE_IN=$$($(1)_BUILD)/4_tap.odb STAGE_OUT=$$@ $$($(1)_STAGE) \
+	    $$(OPENROAD) $(FLOW_ROOT)/global_place.tcl > $$($(1)_LOG)/5_global_place.log 2>&1
+
+$$($(1)_BUILD)/detail_place.sha: FORCE | $$($(1)_BUILD)/5_global_place.odb
+	$$(call content_hash,$$($(1)_BUILD)/5_global_place.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
+	    $(FLOW_ROOT)/detail_place.tcl $(PROJECT)/constraints/$(2).sdc)
+
+$$($(1)_BUILD)/6_placed.odb: $$($(1)_BUILD)/detail_place.sha
+	STAGE_IN=$$($(1)_BUILD)/5_global_place.odb STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports $$($(1)_STAGE) \
+	    $$(OPENROAD) $(FLOW_ROOT)/detail_place.tcl > $$($(1)_LOG)/6_placed.log 2>&1
+
+$$($(1)_BUILD)/6_placed.png: $$($(1)_BUILD)/6_placed.odb $(FLOW_ROOT)/picture.py
+	FLOW_HOME=$$(FLOW_HOME) klayout -zz -r $(FLOW_ROOT)/picture.py -rd level_vars=$$($(1)_BUILD)/vars.tcl \
+	    -rd odb_def=$$($(1)_BUILD)/6_placed.def -rd out=$$@ -rd size=900 -rd marked="$$($(1)_MARKED)"
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-tap $(1)-global-place $(1)-place $(1)-check $(1)-check-case
+$(1)-synth:        $$($(1)_BUILD)/1_synth.v
+$(1)-floorplan:    $$($(1)_BUILD)/2_floorplan.odb
+$(1)-pdn:          $$($(1)_BUILD)/3_pdn.odb
+$(1)-tap:          $$($(1)_BUILD)/4_tap.odb
+$(1)-global-place: $$($(1)_BUILD)/5_global_place.odb
+$(1)-place:        $$($(1)_BUILD)/6_placed.odb $$($(1)_BUILD)/6_placed.png
+
+$(1)-check: $$($(1)_BUILD)/6_placed.odb
+	LEVEL_VARS=$$($(1)_BUILD)/vars.tcl STAGE_IN=$$< \
+	    $$(OPENROAD) $(FLOW_ROOT)/check_floorplan.tcl
+
+# The check must reject the faults of the level's bad case by its verdict,
+# not by an error of its own.
+$(1)-check-case: $$($(1)_BUILD)/6_placed.odb
+	LEVEL_VARS=$$($(1)_BUILD)/vars.tcl STAGE_IN=$$< CHECK_CASE=$(PROJECT)/tests/cases/$(1)_bad_floorplan.tcl \
+	    $$(OPENROAD) $(FLOW_ROOT)/check_floorplan.tcl > $$($(1)_LOG)/check_case.log 2>&1 || true
+	@grep -E '^FAIL' $$($(1)_LOG)/check_case.log
+	@grep -q 'floorplan checks failed' $$($(1)_LOG)/check_case.log || \
+	    (echo "$(1): the floorplan check did not reject the bad case"; exit 1)
+endef
+
+# Cells marked in the placed pictures: the quad's grant loop, the hub's landing
+quad_MARKED = u_arbiter/ u_age/
+hub_MARKED  = u_landing/
+
+$(eval $(call level_rules,quad,xbar_quad))
+$(eval $(call level_rules,hub,xbar_hub))

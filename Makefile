@@ -38,3 +38,43 @@ bench:
 	@for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
+
+early:
+	signoff run signoff/xbar_quad.toml --early build/xbar_quad/6_placed.odb --out build/signoff/xbar_quad.early
+	signoff run signoff/xbar_hub.toml --early build/xbar_hub/6_placed.odb --out build/signoff/xbar_hub.early
+	signoff run signoff/xbar_top.toml --early build/xbar_top/1_synth.v --out build/signoff/xbar_top.early
+
+# ----------------------------------------------------------------------------
+# Gate of a placed partition: unconstrained endpoints, unmatched constraints,
+# illegal macros and unconnected supplies, in each mode
+# ----------------------------------------------------------------------------
+
+.PHONY: quad-gate hub-gate
+quad-gate: build/xbar_quad/6_placed.odb
+	@mkdir -p build/xbar_quad/gate
+	@for mode in func shift; do \
+	    LEVEL_VARS=build/xbar_quad/vars.tcl STAGE_IN=$< GATE_DIR=build/xbar_quad/gate SIGNOFF_MODE=$$mode \
+	        openroad -no_init -no_splash -exit -threads 4 flow/ci_gate.tcl > build/xbar_quad/gate/$$mode.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)|ci gate' build/xbar_quad/gate/$$mode.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+hub-gate: build/xbar_hub/6_placed.odb
+	@mkdir -p build/xbar_hub/gate
+	@for mode in func shift; do \
+	    LEVEL_VARS=build/xbar_hub/vars.tcl STAGE_IN=$< GATE_DIR=build/xbar_hub/gate SIGNOFF_MODE=$$mode \
+	        openroad -no_init -no_splash -exit -threads 4 flow/ci_gate.tcl > build/xbar_hub/gate/$$mode.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)|ci gate' build/xbar_hub/gate/$$mode.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+# The gate must reject the faults of its bad case by its own verdict
+.PHONY: quad-gate-case
+quad-gate-case: build/xbar_quad/6_placed.odb
+	@mkdir -p build/xbar_quad/gate_case
+	-@LEVEL_VARS=build/xbar_quad/vars.tcl STAGE_IN=$< GATE_DIR=build/xbar_quad/gate_case SIGNOFF_MODE=func \
+	    GATE_CASE=tests/cases/quad_bad_gate.tcl \
+	    openroad -no_init -no_splash -exit -threads 4 flow/ci_gate.tcl > build/xbar_quad/gate_case/func.log 2>&1
+	@grep -E '^FAIL' build/xbar_quad/gate_case/func.log
+	@grep -q 'ci gate: .* checks failed' build/xbar_quad/gate_case/func.log || \
+	    (echo "quad: the gate did not reject the bad case"; exit 1)

@@ -71,5 +71,8 @@ report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $::en
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/$stage.drv.rpt
 report_design_area
 
+# Port and repair buffers join the supply nets
+global_connect
+
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def

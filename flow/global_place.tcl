@@ -31,4 +31,7 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
 
+# Port and repair buffers join the supply nets
+global_connect
+
 write_db $::env(STAGE_OUT)

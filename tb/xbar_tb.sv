@@ -1942,6 +1942,36 @@ module xbar_tb;
     drain(1000);
   endtask
 
+  // Runs of consecutive entries, each entered by a jump with no gap in the requests
+  task automatic entry_walk(int r, int beats, int run_entries, input int starts[$], string what);
+    int start_count;
+    int total;
+    int index;
+    traffic_defaults();
+    start_count = accepts[r];
+    total       = starts.size() * run_entries * beats;
+    /* verilator unroll_disable */
+    foreach (starts[s])
+      for (int e = 0; e < run_entries; e++)
+        for (int k = 0; k < beats; k++)
+          push_read(r, ((starts[s] + e) & 255) << 4 | k);
+    wait_accepted(r, start_count + total, 4000);
+
+    // only the first entry of a run may wait for its fetch
+    /* verilator unroll_disable */
+    foreach (starts[s])
+      for (int i = beats; i < run_entries * beats; i++) begin
+        index = start_count + s * run_entries * beats + i;
+        if (accept_log[r][index] - accept_log[r][index - 1] != 1) begin
+          fail($sformatf("%s on stream %0d: entry %0d beat %0d accepted %0d cycles after the beat before",
+                         what, r, (starts[s] + i / beats) & 255, i % beats,
+                         accept_log[r][index] - accept_log[r][index - 1]));
+          return;
+        end
+      end
+    drain(1000);
+  endtask
+
   task automatic all_streams_rate(string order, int mode, int width, int cycles);
     int  start_count [STREAMS];
     int  base;
@@ -2005,6 +2035,11 @@ module xbar_tb;
         table_write(sel, i, (rnd_below(WORDS)) | (rnd_below(16) << 12) | ((i % 4 == 1 ? 5 : (i % 4 == 2 ? 0 : (i % 4 == 3 ? 20 : 16))) << 16)
                             | (rnd_below(2048) << 21));
 
+    // table 0 entries 248..255, for the wrap to entry 0
+    /* verilator unroll_disable */
+    for (int i = 248; i < 256; i++)
+      table_write(0, i, rnd_below(WORDS) | (rnd_below(16) << 12) | ((i % 2) ? 7 : 16) << 16);
+
     // one stream at a time: address order and one beat per cycle, every width
     /* verilator unroll_disable */
     for (int width = 0; width < 16; width++) begin
@@ -2024,6 +2059,11 @@ module xbar_tb;
     single_stream(10, 32 * 16, 20, 0, "circulant decoder 1");
     set_stream(7, 2, 0, 12'h0);
     single_stream(7, 31 * 4, 8, 4, "circulant decoder 0, four beats per entry");
+    /* verilator unroll_disable */
+    for (int beats = 5; beats <= 8; beats++)
+      single_stream(7, 24 * beats, 8, beats, $sformatf("circulant decoder 0, %0d beats per entry", beats));
+    entry_walk(7, 5, 6, '{252, 12, 3, 20}, "circulant decoder 0, jumps and the wrap to entry 0");
+    entry_walk(7, 7, 5, '{26, 251, 9}, "circulant decoder 0, jumps and the wrap to entry 0");
     set_stream(9, 2, 0, 12'h0);
     single_stream(9, 31 * 5, 8, 5, "circulant decoder 1, five beats per entry");
 

@@ -133,3 +133,4 @@ hub_MARKED  = u_landing/
 
 $(eval $(call level_rules,quad,xbar_quad))
 $(eval $(call level_rules,hub,xbar_hub))
+include $(FLOW_ROOT)/top.mk

@@ -15,13 +15,13 @@ gds   = "build/xbar_top/6_final.gds"
 name = "xbar_hub"
 lef  = "build/xbar_hub/views/xbar_hub.lef"
 gds  = "build/xbar_hub/6_final.gds"
-lib  = { slow = "build/xbar_hub/views/xbar_hub_slow.lib", fast = "build/xbar_hub/views/xbar_hub_fast.lib" }
+lib  = { slow = "build/xbar_hub/views/xbar_hub_slow.lib", fast = "build/xbar_hub/views/xbar_hub_fast.lib", typical = "build/xbar_hub/views/xbar_hub_typical.lib" }
 
 [[macro]]
 name = "xbar_quad"
 lef  = "build/xbar_quad/views/xbar_quad.lef"
 gds  = "build/xbar_quad/6_final.gds"
-lib  = { slow = "build/xbar_quad/views/xbar_quad_slow.lib", fast = "build/xbar_quad/views/xbar_quad_fast.lib" }
+lib  = { slow = "build/xbar_quad/views/xbar_quad_slow.lib", fast = "build/xbar_quad/views/xbar_quad_fast.lib", typical = "build/xbar_quad/views/xbar_quad_typical.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"

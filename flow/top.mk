@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------------
+# top.mk : partition views and the top level's stages
+# ----------------------------------------------------------------------------
+
+# Included at the end of flow.mk, whose variables and content_hash it uses.
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+# $(call view_rules,SHORT,DESIGN): abstract LEF and one Liberty model a corner
+# (slow and fast for the flow, typical for sign-off's power and clock slew)
+# from the partition's latest database, each corner in a session of its own.
+define view_rules
+$(1)_VIEWS   = $$($(1)_BUILD)/views
+$(1)_VIEW_DB = $$(lastword $$(wildcard $$($(1)_BUILD)/6_placed.odb $$($(1)_BUILD)/6_final.odb))
+
+$$($(1)_VIEWS)/views.sha: FORCE
+	$$(call content_hash,$$($(1)_VIEW_DB) $$($(1)_BUILD)/vars.tcl $(PROJECT)/constraints/$(2).sdc \
+	    $(FLOW_ROOT)/views.tcl,$$($(1)_VIEW_DB))
+
+$(1)_VIEW_FILES = $$(addprefix $$($(1)_VIEWS)/$(2),.lef _slow.lib _fast.lib _typical.lib)
+
+$$($(1)_VIEW_FILES) &: $$($(1)_VIEWS)/views.sha
+	@mkdir -p $$($(1)_LOG)
+	for corner in slow fast typical; do \
+	    VIEW_CORNER=$$$$corner VIEW_DIR=$$($(1)_VIEWS) STAGE_IN=$$($(1)_VIEW_DB) $$($(1)_STAGE) \
+	        $$(OPENROAD) $(FLOW_ROOT)/views.tcl > $$($(1)_LOG)/views_$$$$corner.log 2>&1 || exit 1; \
+	done
+
+.PHONY: $(1)-views
+$(1)-views: $$($(1)_VIEW_FILES)
+endef
+
+$(eval $(call view_rules,quad,xbar_quad))
+$(eval $(call view_rules,hub,xbar_hub))
+
+TOP_VIEWS = $(quad_VIEW_FILES) $(hub_VIEW_FILES)
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+top_CONFIG ?= $(FLOW_ROOT)/xbar_top/config.mk
+top_BUILD  ?= $(PROJECT)/build/xbar_top
+top_ORFS    = $(ORFS) DESIGN_CONFIG=$(abspath $(top_CONFIG)) WORK_HOME=$(abspath $(top_BUILD))/orfs
+top_RESULTS = $(abspath $(top_BUILD))/orfs/results/asap7/xbar_top/base
+top_STAGE   = LEVEL_VARS=$(top_BUILD)/vars.tcl $(TIMED)
+top_LOG     = $(top_BUILD)/logs
+
+# Cells marked in the placed picture: the south strip and the wake-up flops
+top_MARKED = u_reg_front u_config u_idle u_reset clock_gate u_wake_sample
+
+$(top_BUILD)/synth.sha: FORCE
+	$(call content_hash,$(top_CONFIG) $(shell $(top_ORFS) -s print-VERILOG_FILES | sed 's/^VERILOG_FILES://') \
+	    $(wildcard $(PROJECT)/rtl/*.vh),$(SYNTH_DONT_USE))
+
+# Synthesis reads the views only for the partitions' ports.
+$(top_BUILD)/1_synth.v: $(top_BUILD)/synth.sha | $(TOP_VIEWS)
+	@mkdir -p $(top_LOG)
+	$(top_ORFS) clean_synth
+	$(TIMED) $(top_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(top_RESULTS)/1_2_yosys.v \
+	    > $(top_LOG)/1_synth.log 2>&1
+	rm -f $(abspath $(top_BUILD))/orfs/objects/asap7/xbar_top/base/vars.*
+	$(top_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' vars
+	cp $(abspath $(top_BUILD))/orfs/objects/asap7/xbar_top/base/vars.tcl $(top_BUILD)/vars.tcl
+	cp $(top_RESULTS)/1_2_yosys.v $@
+
+# The floorplan reads the partitions' sizes and pins from their views, and
+# placement times the paths into and out of them by their models.
+$(top_BUILD)/floorplan.sha: FORCE | $(top_BUILD)/1_synth.v $(TOP_VIEWS)
+	$(call content_hash,$(top_BUILD)/1_synth.v $(top_BUILD)/vars.tcl $(TOP_VIEWS) $(FLOW_ROOT)/setup.tcl \
+	    $(FLOW_ROOT)/link.tcl $(FLOW_ROOT)/xbar_top/floorplan.tcl)
+
+$(top_BUILD)/2_floorplan.odb: $(top_BUILD)/floorplan.sha
+	STAGE_IN=$(top_BUILD)/1_synth.v STAGE_OUT=$@ $(top_STAGE) \
+	    $(OPENROAD) $(FLOW_ROOT)/xbar_top/floorplan.tcl > $(top_LOG)/2_floorplan.log 2>&1
+
+$(top_BUILD)/pdn.sha: FORCE | $(top_BUILD)/2_floorplan.odb
+	$(call content_hash,$(top_BUILD)/2_floorplan.odb $(top_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
+	    $(FLOW_ROOT)/xbar_top/pdn.tcl)
+
+$(top_BUILD)/3_pdn.odb: $(top_BUILD)/pdn.sha
+	STAGE_IN=$(top_BUILD)/2_floorplan.odb STAGE_OUT=$@ $(top_STAGE) \
+	    $(OPENROAD) $(FLOW_ROOT)/xbar_top/pdn.tcl > $(top_LOG)/3_pdn.log 2>&1
+
+$(top_BUILD)/tap.sha: FORCE | $(top_BUILD)/3_pdn.odb
+	$(call content_hash,$(top_BUILD)/3_pdn.odb $(top_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
+	    $(FLOW_ROOT)/tap.tcl)
+
+$(top_BUILD)/4_tap.odb: $(top_BUILD)/tap.sha
+	STAGE_IN=$(top_BUILD)/3_pdn.odb STAGE_OUT=$@ $(top_STAGE) \
+	    $(OPENROAD) $(FLOW_ROOT)/tap.tcl > $(top_LOG)/4_tap.log 2>&1
+
+$(top_BUILD)/global_place.sha: FORCE | $(top_BUILD)/4_tap.odb
+	$(call content_hash,$(top_BUILD)/4_tap.odb $(top_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
+	    $(FLOW_ROOT)/global_place.tcl $(PROJECT)/constraints/xbar_top.sdc $(TOP_VIEWS))
+
+$(top_BUILD)/5_global_place.odb: $(top_BUILD)/global_place.sha
+	STAGE_IN=$(top_BUILD)/4_tap.odb STAGE_OUT=$@ $(top_STAGE) \
+	    $(OPENROAD) $(FLOW_ROOT)/global_place.tcl > $(top_LOG)/5_global_place.log 2>&1
+
+$(top_BUILD)/detail_place.sha: FORCE | $(top_BUILD)/5_global_place.odb
+	$(call content_hash,$(top_BUILD)/5_global_place.odb $(top_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
+	    $(FLOW_ROOT)/detail_place.tcl $(PROJECT)/constraints/xbar_top.sdc $(TOP_VIEWS))
+
+$(top_BUILD)/6_placed.odb: $(top_BUILD)/detail_place.sha
+	STAGE_IN=$(top_BUILD)/5_global_place.odb STAGE_OUT=$@ REPORTS=$(top_BUILD)/reports $(top_STAGE) \
+	    $(OPENROAD) $(FLOW_ROOT)/detail_place.tcl > $(top_LOG)/6_placed.log 2>&1
+
+$(top_BUILD)/6_placed.png: $(top_BUILD)/6_placed.odb $(FLOW_ROOT)/picture.py
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r $(FLOW_ROOT)/picture.py -rd level_vars=$(top_BUILD)/vars.tcl \
+	    -rd odb_def=$(top_BUILD)/6_placed.def -rd out=$@ -rd size=900 -rd marked="$(top_MARKED)"
+
+.PHONY: top-synth top-floorplan top-pdn top-tap top-global-place top-place
+top-synth:        $(top_BUILD)/1_synth.v
+top-floorplan:    $(top_BUILD)/2_floorplan.odb
+top-pdn:          $(top_BUILD)/3_pdn.odb
+top-tap:          $(top_BUILD)/4_tap.odb
+top-global-place: $(top_BUILD)/5_global_place.odb
+top-place:        $(top_BUILD)/6_placed.odb $(top_BUILD)/6_placed.png

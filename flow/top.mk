@@ -11,9 +11,11 @@
 # $(call view_rules,SHORT,DESIGN): abstract LEF and one Liberty model a corner
 # (slow and fast for the flow, typical for sign-off's power and clock slew)
 # from the partition's latest database, each corner in a session of its own.
+# CI places only the quad, so the hub's views then come from its tapped
+# floorplan: enough for the top's ports and constraints, not for its timing.
 define view_rules
 $(1)_VIEWS   = $$($(1)_BUILD)/views
-$(1)_VIEW_DB = $$(lastword $$(wildcard $$($(1)_BUILD)/6_placed.odb $$($(1)_BUILD)/6_final.odb))
+$(1)_VIEW_DB = $$(lastword $$(wildcard $$($(1)_BUILD)/4_tap.odb $$($(1)_BUILD)/6_placed.odb $$($(1)_BUILD)/6_final.odb))
 
 $$($(1)_VIEWS)/views.sha: FORCE
 	$$(call content_hash,$$($(1)_VIEW_DB) $$($(1)_BUILD)/vars.tcl $(PROJECT)/constraints/$(2).sdc \

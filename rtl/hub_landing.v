@@ -108,10 +108,13 @@ module hub_landing #(
 
   wire [LANDING_DEPTH*SLOT_WIDTH-1:0] drain_terms;
 
+  // Slots hold their data inverted. The library flop has only an inverted
+  // output, so each slot bit then needs no inverter in its hold loop.
   genvar slot;
   generate
     for (slot = 0; slot < LANDING_DEPTH; slot = slot + 1) begin : gen_slot
-      reg  [SLOT_WIDTH-1:0] content;
+      reg  [SLOT_WIDTH-1:0] content_inverted;
+      wire [SLOT_WIDTH-1:0] content = ~content_inverted;
       wire                  load = place0[slot] | place1[slot] | place2[slot] | place3[slot];
       wire [SLOT_WIDTH-1:0] arrival = (arrival0 & {SLOT_WIDTH{place0[slot]}})
                                     | (arrival1 & {SLOT_WIDTH{place1[slot]}})
@@ -120,7 +123,7 @@ module hub_landing #(
 
       always @(posedge clk_core) begin
         if (load)
-          content <= arrival;
+          content_inverted <= ~arrival;
       end
 
       assign drain_terms[slot*SLOT_WIDTH +: SLOT_WIDTH] = content & {SLOT_WIDTH{head[slot]}};

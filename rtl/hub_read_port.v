@@ -16,8 +16,8 @@ module hub_read_port (
 
   reg [1:0]  count;
   reg [1:0]  count_next;
-  reg [11:0] head_entry_addr;
-  reg [11:0] skid_addr;
+  reg [11:0] head_addr_inverted;
+  reg [11:0] skid_addr_inverted;
 
   wire accept = req_valid & req_ready;
 
@@ -41,22 +41,25 @@ module hub_read_port (
     end
   end
 
+  // Both address registers hold their value inverted. The library flop has
+  // only an inverted output, so neither then needs an inverter.
+
   // Head register
   wire head_load = (count == 2'd0) | head_pop;
 
   always @(posedge clk_core) begin
     if (head_load)
-      head_entry_addr <= (count == 2'd2) ? skid_addr : req_addr;
+      head_addr_inverted <= (count == 2'd2) ? skid_addr_inverted : ~req_addr;
   end
 
   // The skid captures the port in every ready cycle. The late valid input then
   // reaches the count alone.
   always @(posedge clk_core) begin
     if (req_ready)
-      skid_addr <= req_addr;
+      skid_addr_inverted <= ~req_addr;
   end
 
   assign head_valid = (count != 2'd0);
-  assign head_addr  = head_entry_addr;
+  assign head_addr  = ~head_addr_inverted;
 
 endmodule

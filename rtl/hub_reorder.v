@@ -18,7 +18,7 @@ module hub_reorder #(
   output                     tag_available_next,
   output reg                 rsp_valid,
   input                      rsp_ready,
-  output reg [63:0]          rsp_data,
+  output     [63:0]          rsp_data,
   output                     busy
 );
 
@@ -28,6 +28,7 @@ module hub_reorder #(
   reg  [TAG_WIDTH-1:0]    read_tag;
   reg  [TAG_WIDTH:0]      outstanding;
   reg                     buffered;
+  reg  [63:0]             rsp_data_inverted;
   wire [63:0]             read_data;
 
   // ==========================================================================
@@ -61,10 +62,14 @@ module hub_reorder #(
     end
   end
 
+  // The response register holds its data inverted, because the library flop
+  // has only an inverted output and the port then needs no inverter.
   always @(posedge clk_core) begin
     if (load_response)
-      rsp_data <= read_data;
+      rsp_data_inverted <= ~read_data;
   end
+
+  assign rsp_data = ~rsp_data_inverted;
 
   // Slot state
   genvar slot;

@@ -13,20 +13,19 @@ module hub_write_port (
   output            head_valid,
   output     [11:0] head_addr,
   input             head_pop,
-  output     [63:0] issue_data,
-  input             issue_accept
+  input             generate_load,
+  input             issue_load,
+  output     [63:0] issue_data_inverted
 );
 
   reg [1:0]  count;
   reg [1:0]  count_next;
-  reg [11:0] head_entry_addr;
-  reg [11:0] skid_addr;
-  reg [1:0]  write_pointer;
-  reg [1:0]  issue_pointer;
-  reg [63:0] entry0_data;
-  reg [63:0] entry1_data;
-  reg [63:0] entry2_data;
-  reg [63:0] entry3_data;
+  reg [11:0] head_addr_inverted;
+  reg [11:0] skid_addr_inverted;
+  reg [63:0] head_data_inverted;
+  reg [63:0] skid_data_inverted;
+  reg [63:0] generate_data_inverted;
+  reg [63:0] issue_data;
 
   wire accept = valid & ready;
 
@@ -42,57 +41,48 @@ module hub_write_port (
   // Registered ready, one push ahead
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
-      count         <= 2'd0;
-      ready         <= 1'b0;
-      write_pointer <= 2'd0;
-      issue_pointer <= 2'd0;
+      count <= 2'd0;
+      ready <= 1'b0;
     end else begin
-      count         <= count_next;
-      ready         <= !port_hold & (count_next != 2'd2);
-      if (accept)
-        write_pointer <= write_pointer + 2'd1;
-      if (issue_accept)
-        issue_pointer <= issue_pointer + 2'd1;
+      count <= count_next;
+      ready <= !port_hold & (count_next != 2'd2);
     end
   end
 
-  // Head address register
+  // Every stage but the last holds its value inverted. The library flop has
+  // only an inverted output, so no stage then needs an inverter.
+
+  // Head register
   wire head_load = (count == 2'd0) | head_pop;
 
   always @(posedge clk_core) begin
-    if (head_load)
-      head_entry_addr <= (count == 2'd2) ? skid_addr : addr;
+    if (head_load) begin
+      head_addr_inverted <= (count == 2'd2) ? skid_addr_inverted : ~addr;
+      head_data_inverted <= (count == 2'd2) ? skid_data_inverted : ~data;
+    end
   end
 
-  // Free entries capture the port in every ready cycle, and the late valid input
-  // only moves the pointers. Ready high means at most three of the four data
-  // entries are in use.
+  // The skid captures the port in every ready cycle. The late valid input then
+  // reaches the count alone.
   always @(posedge clk_core) begin
-    if (ready)
-      skid_addr <= addr;
-    if (ready & (write_pointer == 2'd0))
-      entry0_data <= data;
-    if (ready & (write_pointer == 2'd1))
-      entry1_data <= data;
-    if (ready & (write_pointer == 2'd2))
-      entry2_data <= data;
-    if (ready & (write_pointer == 2'd3))
-      entry3_data <= data;
+    if (ready) begin
+      skid_addr_inverted <= ~addr;
+      skid_data_inverted <= ~data;
+    end
   end
 
-  reg [63:0] issue_entry_data;
-
-  always @* begin
-    case (issue_pointer)
-      2'd1:    issue_entry_data = entry1_data;
-      2'd2:    issue_entry_data = entry2_data;
-      2'd3:    issue_entry_data = entry3_data;
-      default: issue_entry_data = entry0_data;
-    endcase
+  // Data follows its address through the generate and issue stages
+  always @(posedge clk_core) begin
+    if (generate_load)
+      generate_data_inverted <= head_data_inverted;
+    if (issue_load)
+      issue_data <= ~generate_data_inverted;
   end
 
   assign head_valid = (count != 2'd0);
-  assign head_addr  = head_entry_addr;
-  assign issue_data = issue_entry_data;
+  assign head_addr  = ~head_addr_inverted;
+
+  // Data leaves inverted for the link registers
+  assign issue_data_inverted = ~issue_data;
 
 endmodule

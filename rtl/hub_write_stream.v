@@ -19,14 +19,15 @@ module hub_write_stream (
   output     [7:0]  lookup_entry,
   output     [3:0]  lookup_offset,
   input             entry_ready,
-  input      [11:0] entry_base,
-  input      [4:0]  entry_length,
   input      [4:0]  entry_rotation,
+  output            generate_load,
+  output     [4:0]  rotation_sum,
+  input      [11:0] circulant_address,
   input      [3:0]  credit,
   output     [3:0]  issue,
-  output     [7:0]  issue_row,
-  output     [1:0]  issue_bank,
-  output     [63:0] issue_data,
+  output     [7:0]  issue_row_inverted,
+  output     [1:0]  issue_bank_inverted,
+  output     [63:0] issue_data_inverted,
   output            busy
 );
 
@@ -40,46 +41,50 @@ module hub_write_stream (
   reg         issue_ok;
   wire        home;
   wire        agu_busy;
+  wire        issue_load;
 
   hub_write_port u_port (
-    .clk_core     (clk_core),
-    .rst_core_n   (rst_core_n),
-    .port_hold    (port_hold),
-    .valid        (valid),
-    .ready        (ready),
-    .addr         (addr),
-    .data         (data),
-    .head_valid   (head_valid),
-    .head_addr    (head_addr),
-    .head_pop     (head_pop),
-    .issue_data   (issue_data),
-    .issue_accept (issue_ok)
+    .clk_core            (clk_core),
+    .rst_core_n          (rst_core_n),
+    .port_hold           (port_hold),
+    .valid               (valid),
+    .ready               (ready),
+    .addr                (addr),
+    .data                (data),
+    .head_valid          (head_valid),
+    .head_addr           (head_addr),
+    .head_pop            (head_pop),
+    .generate_load       (generate_load),
+    .issue_load          (issue_load),
+    .issue_data_inverted (issue_data_inverted)
   );
 
   hub_agu u_agu (
-    .clk_core         (clk_core),
-    .rst_core_n       (rst_core_n),
-    .mode             (mode),
-    .width            (width),
-    .base             (base),
-    .decoder          (decoder),
-    .head_valid       (head_valid),
-    .head_addr        (head_addr),
-    .head_pop         (head_pop),
-    .lookup_valid     (lookup_valid),
-    .lookup_entry     (lookup_entry),
-    .lookup_offset    (lookup_offset),
-    .entry_ready      (entry_ready),
-    .entry_base       (entry_base),
-    .entry_length     (entry_length),
-    .entry_rotation   (entry_rotation),
-    .issue_row        (issue_row),
-    .issue_bank       (issue_bank),
-    .issue_quad       (issue_quad),
-    .issue_valid_next (issue_valid_next),
-    .issue_quad_next  (issue_quad_next),
-    .issue_accept     (issue_ok),
-    .busy             (agu_busy)
+    .clk_core            (clk_core),
+    .rst_core_n          (rst_core_n),
+    .mode                (mode),
+    .width               (width),
+    .base                (base),
+    .decoder             (decoder),
+    .head_valid          (head_valid),
+    .head_addr           (head_addr),
+    .head_pop            (head_pop),
+    .lookup_valid        (lookup_valid),
+    .lookup_entry        (lookup_entry),
+    .lookup_offset       (lookup_offset),
+    .entry_ready         (entry_ready),
+    .entry_rotation      (entry_rotation),
+    .generate_load       (generate_load),
+    .rotation_sum        (rotation_sum),
+    .circulant_address   (circulant_address),
+    .issue_row_inverted  (issue_row_inverted),
+    .issue_bank_inverted (issue_bank_inverted),
+    .issue_quad          (issue_quad),
+    .issue_valid_next    (issue_valid_next),
+    .issue_quad_next     (issue_quad_next),
+    .issue_accept        (issue_ok),
+    .issue_load          (issue_load),
+    .busy                (agu_busy)
   );
 
   // Issue needs a credit in the target quad. The check is made a cycle ahead on the

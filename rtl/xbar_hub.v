@@ -338,19 +338,20 @@ module xbar_hub #(
   // ==========================================================================
 
   wire [13*4-1:0]            stream_issue;
-  wire [13*2-1:0]            stream_bank;
-  wire [13*8-1:0]            stream_row;
+  wire [13*2-1:0]            stream_bank_inverted;
+  wire [13*8-1:0]            stream_row_inverted;
   wire [12:0]                stream_busy;
   wire [12:0]                lookup_valid;
   wire [13*8-1:0]            lookup_entry;
   wire [13*4-1:0]            lookup_offset;
   wire [12:0]                entry_ready;
-  wire [13*12-1:0]           entry_base;
-  wire [13*5-1:0]            entry_length;
   wire [13*5-1:0]            entry_rotation;
+  wire [12:0]                generate_load;
+  wire [13*5-1:0]            rotation_sum;
+  wire [13*12-1:0]           circulant_address;
   wire [8*TAG_WIDTH-1:0]     lane_tag;
   wire [7:0]                 lane_busy;
-  wire [5*64-1:0]            writer_data;
+  wire [5*64-1:0]            writer_data_inverted;
   wire [8*(TAG_WIDTH+1)-1:0] landing_count;
 
   // Read streams, requester = lane + lane / 2
@@ -366,30 +367,31 @@ module xbar_hub #(
       wire [63:0]          drain_data;
 
       hub_read_stream u_stream (
-        .clk_core           (clk_core),
-        .rst_core_n         (rst_core_n),
-        .port_hold          (port_hold),
-        .req_valid          (read_req_valid[lane]),
-        .req_ready          (read_req_ready[lane]),
-        .req_addr           (read_req_addr[12*lane +: 12]),
-        .mode               (cfg_mode[2*REQUESTER +: 2]),
-        .width              (cfg_width[4*REQUESTER +: 4]),
-        .base               (cfg_base[12*REQUESTER +: 12]),
-        .decoder            (REQUESTER >= 6),
-        .lookup_valid       (lookup_valid[REQUESTER]),
-        .lookup_entry       (lookup_entry[8*REQUESTER +: 8]),
-        .lookup_offset      (lookup_offset[4*REQUESTER +: 4]),
-        .entry_ready        (entry_ready[REQUESTER]),
-        .entry_base         (entry_base[12*REQUESTER +: 12]),
-        .entry_length       (entry_length[5*REQUESTER +: 5]),
-        .entry_rotation     (entry_rotation[5*REQUESTER +: 5]),
-        .tag_available_next (tag_available_next),
-        .tag_take           (tag_take),
-        .credit             ({quad_credit[39+REQUESTER], quad_credit[26+REQUESTER], quad_credit[13+REQUESTER], quad_credit[REQUESTER]}),
-        .issue              (stream_issue[4*REQUESTER +: 4]),
-        .issue_row          (stream_row[8*REQUESTER +: 8]),
-        .issue_bank         (stream_bank[2*REQUESTER +: 2]),
-        .busy               (stream_busy[REQUESTER])
+        .clk_core            (clk_core),
+        .rst_core_n          (rst_core_n),
+        .port_hold           (port_hold),
+        .req_valid           (read_req_valid[lane]),
+        .req_ready           (read_req_ready[lane]),
+        .req_addr            (read_req_addr[12*lane +: 12]),
+        .mode                (cfg_mode[2*REQUESTER +: 2]),
+        .width               (cfg_width[4*REQUESTER +: 4]),
+        .base                (cfg_base[12*REQUESTER +: 12]),
+        .decoder             (REQUESTER >= 6),
+        .lookup_valid        (lookup_valid[REQUESTER]),
+        .lookup_entry        (lookup_entry[8*REQUESTER +: 8]),
+        .lookup_offset       (lookup_offset[4*REQUESTER +: 4]),
+        .entry_ready         (entry_ready[REQUESTER]),
+        .entry_rotation      (entry_rotation[5*REQUESTER +: 5]),
+        .generate_load       (generate_load[REQUESTER]),
+        .rotation_sum        (rotation_sum[5*REQUESTER +: 5]),
+        .circulant_address   (circulant_address[12*REQUESTER +: 12]),
+        .tag_available_next  (tag_available_next),
+        .tag_take            (tag_take),
+        .credit              ({quad_credit[39+REQUESTER], quad_credit[26+REQUESTER], quad_credit[13+REQUESTER], quad_credit[REQUESTER]}),
+        .issue               (stream_issue[4*REQUESTER +: 4]),
+        .issue_row_inverted  (stream_row_inverted[8*REQUESTER +: 8]),
+        .issue_bank_inverted (stream_bank_inverted[2*REQUESTER +: 2]),
+        .busy                (stream_busy[REQUESTER])
       );
 
       hub_landing u_landing (
@@ -430,31 +432,32 @@ module xbar_hub #(
       localparam integer REQUESTER = (writer == 4) ? 12 : 3 * writer + 2;
 
       hub_write_stream u_stream (
-        .clk_core       (clk_core),
-        .rst_core_n     (rst_core_n),
-        .port_hold      (port_hold),
-        .valid          (write_valid[writer]),
-        .ready          (write_ready[writer]),
-        .addr           (write_addr[12*writer +: 12]),
-        .data           (write_data[64*writer +: 64]),
-        .idle           (write_idle[writer]),
-        .mode           (cfg_mode[2*REQUESTER +: 2]),
-        .width          (cfg_width[4*REQUESTER +: 4]),
-        .base           (cfg_base[12*REQUESTER +: 12]),
-        .decoder        ((REQUESTER >= 6) && (REQUESTER <= 11)),
-        .lookup_valid   (lookup_valid[REQUESTER]),
-        .lookup_entry   (lookup_entry[8*REQUESTER +: 8]),
-        .lookup_offset  (lookup_offset[4*REQUESTER +: 4]),
-        .entry_ready    (entry_ready[REQUESTER]),
-        .entry_base     (entry_base[12*REQUESTER +: 12]),
-        .entry_length   (entry_length[5*REQUESTER +: 5]),
-        .entry_rotation (entry_rotation[5*REQUESTER +: 5]),
-        .credit         ({quad_credit[39+REQUESTER], quad_credit[26+REQUESTER], quad_credit[13+REQUESTER], quad_credit[REQUESTER]}),
-        .issue          (stream_issue[4*REQUESTER +: 4]),
-        .issue_row      (stream_row[8*REQUESTER +: 8]),
-        .issue_bank     (stream_bank[2*REQUESTER +: 2]),
-        .issue_data     (writer_data[64*writer +: 64]),
-        .busy           (stream_busy[REQUESTER])
+        .clk_core            (clk_core),
+        .rst_core_n          (rst_core_n),
+        .port_hold           (port_hold),
+        .valid               (write_valid[writer]),
+        .ready               (write_ready[writer]),
+        .addr                (write_addr[12*writer +: 12]),
+        .data                (write_data[64*writer +: 64]),
+        .idle                (write_idle[writer]),
+        .mode                (cfg_mode[2*REQUESTER +: 2]),
+        .width               (cfg_width[4*REQUESTER +: 4]),
+        .base                (cfg_base[12*REQUESTER +: 12]),
+        .decoder             ((REQUESTER >= 6) && (REQUESTER <= 11)),
+        .lookup_valid        (lookup_valid[REQUESTER]),
+        .lookup_entry        (lookup_entry[8*REQUESTER +: 8]),
+        .lookup_offset       (lookup_offset[4*REQUESTER +: 4]),
+        .entry_ready         (entry_ready[REQUESTER]),
+        .entry_rotation      (entry_rotation[5*REQUESTER +: 5]),
+        .generate_load       (generate_load[REQUESTER]),
+        .rotation_sum        (rotation_sum[5*REQUESTER +: 5]),
+        .circulant_address   (circulant_address[12*REQUESTER +: 12]),
+        .credit              ({quad_credit[39+REQUESTER], quad_credit[26+REQUESTER], quad_credit[13+REQUESTER], quad_credit[REQUESTER]}),
+        .issue               (stream_issue[4*REQUESTER +: 4]),
+        .issue_row_inverted  (stream_row_inverted[8*REQUESTER +: 8]),
+        .issue_bank_inverted (stream_bank_inverted[2*REQUESTER +: 2]),
+        .issue_data_inverted (writer_data_inverted[64*writer +: 64]),
+        .busy                (stream_busy[REQUESTER])
       );
     end
   endgenerate
@@ -471,6 +474,9 @@ module xbar_hub #(
         localparam integer CLIENT = requester - 6;
         localparam integer TABLE  = CLIENT / 3;
 
+        wire [11:0] entry_base;
+        wire [4:0]  entry_length;
+
         hub_entry_cache u_cache (
           .clk_core       (clk_core),
           .rst_core_n     (rst_core_n),
@@ -478,8 +484,8 @@ module xbar_hub #(
           .lookup_entry   (lookup_entry[8*requester +: 8]),
           .lookup_offset  (lookup_offset[4*requester +: 4]),
           .entry_ready    (entry_ready[requester]),
-          .entry_base     (entry_base[12*requester +: 12]),
-          .entry_length   (entry_length[5*requester +: 5]),
+          .entry_base     (entry_base),
+          .entry_length   (entry_length),
           .entry_rotation (entry_rotation[5*requester +: 5]),
           .fetch_want     (fetch_want[CLIENT]),
           .fetch_index    (fetch_index[8*CLIENT +: 8]),
@@ -490,13 +496,22 @@ module xbar_hub #(
           .write_index    (access_index),
           .write_word     (access_word[20:0])
         );
+
+        hub_circulant u_circulant (
+          .clk_core     (clk_core),
+          .load         (generate_load[requester]),
+          .entry_base   (entry_base),
+          .entry_length (entry_length),
+          .rotation_sum (rotation_sum[5*requester +: 5]),
+          .address      (circulant_address[12*requester +: 12])
+        );
       end else begin : gen_none
         wire unused_lookup = lookup_valid[requester] | (|lookup_entry[8*requester +: 8]) | (|lookup_offset[4*requester +: 4]);
+        wire unused_step   = generate_load[requester] | (|rotation_sum[5*requester +: 5]);
 
-        assign entry_ready[requester]           = 1'b0;
-        assign entry_base[12*requester +: 12]   = 12'd0;
-        assign entry_length[5*requester +: 5]   = 5'd0;
-        assign entry_rotation[5*requester +: 5] = 5'd0;
+        assign entry_ready[requester]                = 1'b0;
+        assign entry_rotation[5*requester +: 5]      = 5'd0;
+        assign circulant_address[12*requester +: 12] = 12'd0;
       end
     end
   endgenerate
@@ -504,6 +519,9 @@ module xbar_hub #(
   // ==========================================================================
   // Links
   // ==========================================================================
+
+  // Link fields travel inverted, see the link registers
+  wire [8*TAG_WIDTH-1:0] lane_tag_inverted = ~lane_tag;
 
   genvar quad;
   generate
@@ -513,18 +531,18 @@ module xbar_hub #(
       end
 
       hub_link u_link (
-        .clk_core   (clk_core),
-        .rst_core_n (rst_core_n),
-        .issue      (link_issue[13*quad +: 13]),
-        .bank       (stream_bank),
-        .row        (stream_row),
-        .tag        (lane_tag),
-        .wdata      (writer_data),
-        .req_valid  (link_valid[13*quad +: 13]),
-        .req_bank   (link_bank[26*quad +: 26]),
-        .req_row    (link_row[104*quad +: 104]),
-        .req_tag    (link_tag[8*TAG_WIDTH*quad +: 8*TAG_WIDTH]),
-        .req_wdata  (link_wdata[320*quad +: 320])
+        .clk_core       (clk_core),
+        .rst_core_n     (rst_core_n),
+        .issue          (link_issue[13*quad +: 13]),
+        .bank_inverted  (stream_bank_inverted),
+        .row_inverted   (stream_row_inverted),
+        .tag_inverted   (lane_tag_inverted),
+        .wdata_inverted (writer_data_inverted),
+        .req_valid      (link_valid[13*quad +: 13]),
+        .req_bank       (link_bank[26*quad +: 26]),
+        .req_row        (link_row[104*quad +: 104]),
+        .req_tag        (link_tag[8*TAG_WIDTH*quad +: 8*TAG_WIDTH]),
+        .req_wdata      (link_wdata[320*quad +: 320])
       );
     end
   endgenerate

@@ -26,7 +26,7 @@ The main figures of the block are listed below.
    Banks                       16 x fakeram_256x64 in 4 quads
    Other macros                8 x fakeregfile_64x64, 2 x fakeram7_256x32
    Standard cells              about 120,000 (estimate)
-   Die                         about 230 x 346 um (estimate)
+   Die                         258.6 x 351.0 um (placed; planned 230 x 346 um)
    Rate                        at least 0.9 beats per cycle per stream, all 13 active
    ==========================  ======================================================
 
@@ -470,9 +470,17 @@ ratio. With a quad of width w and height h, the die is about 72 + w wide (a
 4h + 46 tall (three 12 um channels and a 10 um south strip). Setting the ratio
 to 1.5 with wh = 11,690 um² gives w = 157 and h = 74, rounded to 155 x 75 um.
 The die is then about 227 x 346 um, rounded to 230 x 346 um, and the hub's
-height equals the quad column's 4 x 75 + 3 x 12 = 336 um. The figures in this
-section is to be confirmed by the first synthesis and placement runs in the
-runs record.
+height equals the quad column's 4 x 75 + 3 x 12 = 336 um.
+
+The first placements replaced these estimates, as recorded in the runs record
+(Quad: first placement at full size, and Hub: first placement and global
+route). The quad placed at 48.2% in 165.7 x 75.1 um with 22,362 cells. The hub
+synthesizes to about 61,000 cells, most of them in the eight landing buffers,
+and at 52% its cell area sets a width of 72.4 um rather than 50 um. Its first
+global route had no overflow, so the vertical wiring does not set the width.
+The top's die is 258.6 x 351.0 um (1.36:1), short of 1.5:1 because of the
+hub's width, and its channels are 9.9 um between the hub and the quads and
+11.9 um between the quads.
 
 Quad
 ----

@@ -347,13 +347,20 @@ module xbar_tb;
   // Memory model in physical addresses
   // ==========================================================================
   // cand holds every value that the word may hold once all fenced writes are in;
-  // pend holds writes that are accepted and not yet fenced by their stream's idle.
+  // pend holds writes that are accepted and not yet fenced by their stream's idle,
+  // and pend_maybe marks a write that may have gone to another address instead.
   bit [63:0] cand        [WORDS][$];
   int        write_count [WORDS];
   int        pend_stream [WORDS][$];
   bit [63:0] pend_value  [WORDS][$];
   bit        pend_racing [WORDS][$];
+  bit        pend_maybe  [WORDS][$];
   int        touched     [QUEUE_SLOTS][$];
+
+  // circulant writes not yet fenced, one record per address they may use
+  int        open_port    [QUEUE_SLOTS][$];
+  bit [63:0] open_value   [QUEUE_SLOTS][$];
+  int        open_address [QUEUE_SLOTS][$];
 
   read_expect expect_q [LANES][$];
 
@@ -370,23 +377,34 @@ module xbar_tb;
     pend_stream[a].delete();
     pend_value[a].delete();
     pend_racing[a].delete();
+    pend_maybe[a].delete();
   endfunction
 
   function automatic void fence(int r);
     int        a;
     bit        found;
     bit        racing;
-    bit [63:0] last;
+    bit        certain;
+    bit [63:0] values[$];
     foreach (touched[r][t]) begin
-      a      = touched[r][t];
-      found  = 0;
-      racing = 0;
+      a       = touched[r][t];
+      found   = 0;
+      racing  = 0;
+      certain = 0;
+      values.delete();
       /* verilator unroll_disable */
       for (int i = 0; i < pend_stream[a].size(); i++)
         if (pend_stream[a][i] == r) begin
           found  = 1;
-          last   = pend_value[a][i];
           racing = racing | pend_racing[a][i];
+          if (pend_maybe[a][i]) begin
+            if (!contains(values, pend_value[a][i]))
+              values.push_back(pend_value[a][i]);
+          end else begin
+            certain = 1;
+            values.delete();
+            values.push_back(pend_value[a][i]);
+          end
         end
       if (!found)
         continue;
@@ -396,18 +414,66 @@ module xbar_tb;
           pend_stream[a].delete(i);
           pend_value[a].delete(i);
           pend_racing[a].delete(i);
+          pend_maybe[a].delete(i);
         end
-      if (racing) begin
-        if (!contains(cand[a], last))
-          cand[a].push_back(last);
+      if (racing || !certain) begin
+        foreach (values[i])
+          if (!contains(cand[a], values[i]))
+            cand[a].push_back(values[i]);
       end else begin
         cand[a].delete();
-        cand[a].push_back(last);
+        foreach (values[i])
+          cand[a].push_back(values[i]);
       end
       foreach (pend_racing[a][i])
         pend_racing[a][i] = 1;
     end
     touched[r].delete();
+    open_port[r].delete();
+    open_value[r].delete();
+    open_address[r].delete();
+  endfunction
+
+  // A write that is accepted and not yet fenced may still look up its schedule
+  // entry, so a table write started now can move it to the new address.
+  function automatic void retarget(bit sel, int index, bit [31:0] word);
+    int        r;
+    int        count;
+    int        a;
+    bit        moved;
+    bit [63:0] d;
+    r     = sel ? 11 : 8;
+    count = open_port[r].size();
+    /* verilator unroll_disable */
+    for (int i = 0; i < count; i++) begin
+      if (((open_port[r][i] >> 4) & 255) != index)
+        continue;
+      a     = entry_address(word, open_port[r][i] & 15);
+      d     = open_value[r][i];
+      moved = 1;
+      foreach (open_port[r][j])
+        if (open_port[r][j] == open_port[r][i] && open_value[r][j] == d && open_address[r][j] == a)
+          moved = 0;
+      if (!moved)
+        continue;
+
+      // every address that the write held so far may now keep its earlier word
+      foreach (open_port[r][j])
+        if (open_port[r][j] == open_port[r][i] && open_value[r][j] == d)
+          foreach (pend_stream[open_address[r][j]][m])
+            if (pend_stream[open_address[r][j]][m] == r && pend_value[open_address[r][j]][m] == d)
+              pend_maybe[open_address[r][j]][m] = 1;
+      open_port[r].push_back(open_port[r][i]);
+      open_value[r].push_back(d);
+      open_address[r].push_back(a);
+      write_count[a]++;
+      overtake(a, d);
+      pend_stream[a].push_back(r);
+      pend_value[a].push_back(d);
+      pend_racing[a].push_back(0);
+      pend_maybe[a].push_back(1);
+      touched[r].push_back(a);
+    end
   endfunction
 
   // A write lost in a reset may or may not have reached its bank
@@ -543,18 +609,29 @@ module xbar_tb;
     end else begin
       last_write_edge[writer_of(r)] = cycle;
       idle_must_be_low[writer_of(r)] = 1;
-      if (list.size() != 1 || list[0] < 0)
-        fail($sformatf("testbench: write of stream %0d to port address %0h has no single address", r, p));
-      a = list[0];
-      write_count[a]++;
-      overtake(a, d);
-      // a write of the value that the word already holds changes nothing
-      if (cand[a].size() == 1 && cand[a][0] == d && pend_value[a].size() == 0)
-        return;
-      pend_stream[a].push_back(r);
-      pend_value[a].push_back(d);
-      pend_racing[a].push_back(0);
-      touched[r].push_back(a);
+      if (list.size() == 0 || list[0] < 0 || list[list.size() - 1] < 0)
+        fail($sformatf("testbench: write of stream %0d to port address %0h has an undefined address", r, p));
+
+      // A write accepted while its schedule entry is rewritten lands at the old
+      // or the new address, so each of them may keep its earlier word.
+      foreach (list[i]) begin
+        a = list[i];
+        write_count[a]++;
+        overtake(a, d);
+        if (cfg_mode[r] == 2 && r >= 6 && r <= 11) begin
+          open_port[r].push_back(p);
+          open_value[r].push_back(d);
+          open_address[r].push_back(a);
+        end
+        // a write of the value that the word already holds changes nothing
+        if (list.size() == 1 && cand[a].size() == 1 && cand[a][0] == d && pend_value[a].size() == 0)
+          continue;
+        pend_stream[a].push_back(r);
+        pend_value[a].push_back(d);
+        pend_racing[a].push_back(0);
+        pend_maybe[a].push_back(list.size() > 1);
+        touched[r].push_back(a);
+      end
     end
   endfunction
 
@@ -601,10 +678,15 @@ module xbar_tb;
       pend_stream[a].delete();
       pend_value[a].delete();
       pend_racing[a].delete();
+      pend_maybe[a].delete();
     end
     /* verilator unroll_disable */
-    for (int r = 0; r < STREAMS; r++)
+    for (int r = 0; r < STREAMS; r++) begin
       touched[r].delete();
+      open_port[r].delete();
+      open_value[r].delete();
+      open_address[r].delete();
+    end
     /* verilator unroll_disable */
     for (int l = 0; l < LANES; l++)
       expect_q[l].delete();
@@ -835,6 +917,7 @@ module xbar_tb;
       table_pending_sel   = index_model[8];
       table_pending_index = index_model[7:0];
       table_pending_word  = host_wdata;
+      retarget(index_model[8], index_model[7:0], host_wdata);
     end
     if (host_we && host_address >= REG_STREAM && host_address < REG_STREAM + STREAMS) begin
       cfg_pending[host_address - REG_STREAM] = 1;
@@ -2281,6 +2364,92 @@ module xbar_tb;
     /* verilator unroll_disable */
     for (int s = 6; s <= 11; s++)
       set_stream(s, 0, 0, 0);
+
+    schedule_writes();
+  endtask
+
+  // Entry of table 1 at index 224 + slot, with its block inside the slot's 32 words
+  function automatic bit [31:0] slot_entry(int slot);
+    return (2048 + 32 * slot + rnd_below(16)) | (rnd_below(16) << 12) | (rnd_below(21) << 16) | (rnd_below(2048) << 21);
+  endfunction
+
+  // Circulant writes of decoder 1 held up by a busy bank in every quad, so that
+  // the stream stalls while its next request already names another entry
+  task automatic schedule_writes();
+    int slots [$];
+    int beat;
+    int bank;
+    int run_length;
+    int first;
+    int beats;
+    int offset;
+    int p;
+    int z;
+    int start_edge;
+    int start_count;
+    int slot;
+
+    /* verilator unroll_disable */
+    for (int e = 0; e < 24; e++)
+      table_write(1, 224 + e, slot_entry(e));
+    set_stream(11, 2, 0, 0);
+    traffic_defaults();
+    beat        = 0;
+    start_edge  = cycle;
+    start_count = accepts[11];
+
+    /* verilator unroll_disable */
+    for (int chunk = 0; chunk < 8; chunk++) begin
+      bank = chunk % 4;
+
+      // every other stream keeps one bank of each quad busy
+      /* verilator unroll_disable */
+      for (int k = 0; k < 8; k++)
+        for (int quad = 0; quad < 4; quad++)
+          for (int s = 0; s < STREAMS; s++) begin
+            if (s == 11)
+              continue;
+            z = address_for(quad, bank, (8 * s + k + 16 * chunk) % 128);
+            if (is_reader(s))
+              push_read(s, z);
+            else
+              push_write(s, z, pattern(80 + chunk, z));
+          end
+
+      // runs of one to four entries, one to four beats each, entered by jumps
+      slots.delete();
+      /* verilator unroll_disable */
+      while (slots.size() < 48) begin
+        run_length = 1 + rnd_below(4);
+        first      = rnd_below(25 - run_length);
+        /* verilator unroll_disable */
+        for (int e = 0; e < run_length; e++) begin
+          beats  = 1 + rnd_below(4);
+          offset = rnd_below(16);
+          /* verilator unroll_disable */
+          for (int k = 0; k < beats; k++) begin
+            p = (224 + first + e) << 4 | ((offset + k) & 15);
+            push_write(11, p, pattern(beat, p));
+            slots.push_back(first + e);
+            beat++;
+          end
+        end
+      end
+
+      // rewrite an entry of this walk while it runs
+      if (chunk % 2 == 1) begin
+        wait_cycles(rnd_below(40));
+        slot = slots[rnd_below(slots.size())];
+        table_write(1, 224 + slot, slot_entry(slot));
+      end
+      drain(3000);
+    end
+    $display("schedule: decoder 1 wrote %0d circulant beats in %0d cycles under contention",
+             accepts[11] - start_count, cycle - start_edge);
+
+    // read back every word of the slots
+    set_stream(11, 0, 0, 0);
+    read_region(2048, 2048 + 24 * 32 - 1, 1);
   endtask
 
   // --------------------------------------------------------------------------

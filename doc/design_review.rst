@@ -153,8 +153,8 @@ The cases below were found while the models, RTL and benches were written.
    * - N2
      - medium
      - The eight 13-entry landings take about 29,700 cells, against about 12,000 in the plan.
-     - Open. The hub synthesizes to about 49,000 cells, above the limits' planned 44,000 and within sign-off's 1.5 times that.
-     - Hub synthesis record in ``runs/``
+     - Partly fixed: inverted storage and shared circulant tables took the hub from 68,570 to 51,881 logic cells, within sign-off's bar of 1.5 times the limits' 44,000 but above the plan. The landing is near the minimum of its structure.
+     - Hub size record in ``runs/`` and sign-off's size check
    * - N3
      - medium
      - In B1 at depth 6 the ingest queue can hold three entries and still win every cycle, so an older head on that bank can starve.

@@ -14,6 +14,10 @@ dash means the stage did not produce the figure.
    quad, first    6a318b0    detailed placement    +172.8    0         +9.9       \-          \-     3,013       quad_trial_place.rst
    hub, first     6a318b0    global route          +40.6     0         \-         0           \-     10,798      hub_trial_route.rst
    hub, second    6a318b0    detailed placement    +40.5     0         -8.1       \-          \-     10,801      hub_trial_route.rst
+   hub, size      f7837f1    detailed placement    +41.6     0         -6.9       \-          \-     10,057      hub_size.rst
+   top, first     3653e5b    detailed placement    +42.4     0         -3.6       \-          \-     404         top_trial_place.rst
+   top, second    3653e5b    detailed placement    +105.8    0         -1.3       \-          \-     404         top_trial_place.rst
    =============  =========  ====================  ========  ========  =========  ==========  =====  ==========  ======================
 
-Area is the standard-cell area after placement, without taps and fill.
+Area is the standard-cell area after placement, without taps and fill; for
+the top it counts the top's own cells only.

@@ -18,14 +18,17 @@ The table compares the targets with what has been measured so far.
 | Uncontended read, quad input to output | at most 7 cycles | 5 cycles | `quad_tb +test=latency`, 8aee935 |
 | Grant trace against the model | equal on every run | equal on 20 of 20 runs | `make test`, 8b8a20e |
 | Quad cells | about 20,000 | 18,789 synthesized, 22,362 placed | `runs/quad_trial_place.rst`, 6a318b0 |
-| Hub cells | about 22,000 (plan 34,000) | 78,145 synthesized | `runs/hub_trial_route.rst`, 6a318b0 |
+| Hub cells | about 22,000 (plan 34,000) | 60,923 synthesized (51,881 logic cells by the size check) | `runs/hub_size.rst`, f7837f1 |
+| Top's own cells | about 10,000 (plan 6,000) | 2,893 synthesized | `runs/top_trial_place.rst`, 3653e5b |
 | Quad placed WNS, slow | within 5% of 1.176 ns | +172.8 ps (grant loop +305.2 ps) | `runs/quad_trial_place.rst`, 6a318b0 |
-| Hub placed WNS, slow | within 5% of 1.176 ns | +40.5 ps | `runs/hub_trial_route.rst`, 6a318b0 |
-| Hub global route | no overflow | 0 after 10 extra iterations | `runs/hub_trial_route.rst`, 6a318b0 |
+| Hub placed WNS, slow | within 5% of 1.176 ns | +41.6 ps | `runs/hub_size.rst`, f7837f1 |
+| Top placed WNS, slow | within 5% of 1.176 ns | +105.8 ps (partitions by their views) | `runs/top_trial_place.rst`, 3653e5b |
+| Hub global route | no overflow | 0 after 10 extra iterations (hub before its size run) | `runs/hub_trial_route.rst`, 6a318b0 |
 | Utilization at start | quad 48%, hub 52% | 48.0%, 52.1% | floorplan stage, 6a318b0 |
-| Channels between partitions | at most 12 um | planned 12 um | not measured yet |
+| Channels between partitions | at most 12 um | 9.9 um hub to quads, 11.9 um between quads (placed top) | `runs/top_trial_place.rst`, 3653e5b |
+| Outline | rectangle near 1.5:1 | 253.7 x 351.5 um (1.39:1) | `runs/top_trial_place.rst`, 3653e5b |
 | Clock insertion, skew | 595 ps, 100 ps | not built yet | |
-| SLVT share | at most 25% | 0% quad, 0.1% hub (placed) | 6a318b0 |
+| SLVT share | at most 25% | 0% in each placed level | placement reports, f7837f1 |
 | Idle standard-cell power | at most 15% of workload | not measured yet | |
 | Static IR drop | at most 2% per rail | not measured yet | |
 
@@ -34,13 +37,15 @@ The table compares the targets with what has been measured so far.
 Closed in this state:
 - Specification (`doc/`), with the interface fully enough to verify from, the review table and the model results.
 - Reference models: cycle-exact quad model, crossbar rate model, two Murphi models (`make model`, outside CI).
-- RTL of every level; quad and hub benches pass `signoff --only lock,design,bench,coverage,mutants`.
+- RTL of every level; every level passes `signoff --only lock,design,bench,coverage,mutants` and `signoff --early` gives PARTIAL on every placed level.
+- Every level placed on its designed floorplan, with placed WNS positive at the slow corner.
 - Grant-trace comparison on every bench run (`make test`).
 - Constraints by mode, flow through placement for quad and hub, floorplan check and placed-partition gate, each seen to fail on its bad case in `tests/cases/`.
 
 Open:
-- The hub is far above its planned size (landing buffers), see `doc/design_review.rst`, finding N2.
-- Top level through placement, scan insertion, clock trees, routing, GDS and full sign-off at every level.
+- The hub is above its planned size (landing buffers): it passes sign-off's size bar but not the plan's estimate, see `doc/design_review.rst`, finding N2.
+- The top's reset-mask path to the north pins went to -6 ps in a trial global route of the first top placement.
+- Scan insertion, clock trees, routing, GDS and full sign-off at every level; the project's own target scripts (SLVT, idle power, IR sum, channel widths, hierarchical clock budget, scan shift, four-state simulation).
 - The B1 revision (ECO).
 - Items listed in `signoff/pending`.
 

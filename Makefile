@@ -78,3 +78,20 @@ quad-gate-case: build/xbar_quad/6_placed.odb
 	@grep -E '^FAIL' build/xbar_quad/gate_case/func.log
 	@grep -q 'ci gate: .* checks failed' build/xbar_quad/gate_case/func.log || \
 	    (echo "quad: the gate did not reject the bad case"; exit 1)
+
+# ----------------------------------------------------------------------------
+# CI and whole sign-off
+# ----------------------------------------------------------------------------
+
+ci:
+	bash .ci/run
+
+# Every level is rebuilt through its last written stage, then signed off in
+# full; stages after placement are not written yet, so the layout, timing and
+# deck checks fail on missing files until they are.
+signoff: quad-place hub-place top-place
+	@status=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	exit $$status

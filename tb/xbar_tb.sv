@@ -891,6 +891,8 @@ module xbar_tb;
   // Four-phase access; completed is 0 when a register reset abandoned it
   // The host runs as one process, so that each access in a test stays small
   bit        host_pending = 0;
+  int        host_hold = 0;
+  bit        host_quick = 0;
   bit        host_we;
   bit [7:0]  host_address;
   bit [31:0] host_wdata;
@@ -904,8 +906,14 @@ module xbar_tb;
     wait (host_pending);
     host_completed = 0;
     host_rdata     = 0;
-    @(posedge clk_reg);
-    #(1.0);
+
+    // a quick host raises the next request just after it sees reg_ack low
+    if (host_quick && $realtime - reg_ack_fall_time < 0.5)
+      #(0.95);
+    else begin
+      @(posedge clk_reg);
+      #(1.0);
+    end
     reg_abort = 0;
     reg_we    = host_we;
     reg_addr  = host_address;
@@ -951,6 +959,16 @@ module xbar_tb;
       host_rdata      = reg_rdata;
       register_acknowledged(host_we, host_address, host_wdata);
       #(0.95);
+      repeat (host_hold) begin
+        @(posedge clk_reg);
+        #(0.05);
+        if (rst_reg_n && !reg_ack)
+          fail($sformatf("reg_ack fell while reg_req was still high (address %02h)", host_address));
+        if (rst_reg_n && !host_we && reg_rdata !== host_rdata)
+          fail($sformatf("reg_rdata changed while reg_ack was high (address %02h)", host_address));
+      end
+      if (host_hold > 0)
+        #(0.95);
       reg_req = 1'b0;
       start   = $realtime;
       forever begin
@@ -1789,6 +1807,27 @@ module xbar_tb;
     drain(3000);
     reg_expect(REG_STATUS, 0, "STATUS after traffic");
     read_region(256, 256 + 5 * 64 - 1, 1);
+
+    // slow request release, next request right after reg_ack falls
+    /* verilator unroll_disable */
+    for (int hold = 1; hold <= 4; hold++) begin
+      host_hold  = hold;
+      host_quick = 1;
+      reg_write(REG_TBL_INDEX, 1 << 8 | (40 + hold));
+      reg_expect(REG_TBL_INDEX, 1 << 8 | (40 + hold), "TBL_INDEX with a held request");
+      reg_write(REG_TBL_DATA, 32'h3C3C_0000 | hold);
+      reg_expect(REG_TBL_DATA, 32'h3C3C_0000 | hold, "TBL_DATA with a held request");
+      reg_write(REG_STREAM + hold, (32'h123 * hold) << 16 | hold << 4);
+      reg_expect(REG_STREAM + hold, ((32'h123 * hold) << 16 | hold << 4) & STREAM_MASK,
+                 "STREAM with a held request");
+      reg_write(REG_TBL_INDEX, 0);
+      reg_expect(REG_TBL_INDEX, 0, "TBL_INDEX cleared with a held request");
+      reg_expect(REG_ID, ID_VALUE, "ID with a held request");
+      reg_write(REG_STREAM + hold, 0);
+      reg_expect(REG_STREAM + hold, 0, "STREAM cleared with a held request");
+    end
+    host_hold  = 0;
+    host_quick = 0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -2159,6 +2198,8 @@ module xbar_tb;
     /* verilator unroll_disable */
     for (int w = 0; w < WRITERS; w++)
       single_stream(writer_stream[w], 128, 8, 0, "write order");
+    single_stream(8, 24 * 5, 8, 5, "circulant decoder 0 write, five beats per entry");
+    single_stream(11, 24 * 7, 8, 7, "circulant decoder 1 write, seven beats per entry");
     /* verilator unroll_disable */
     for (int r2 = 0; r2 < STREAMS; r2++)
       set_stream(r2, 0, 0, 0);
@@ -2361,11 +2402,83 @@ module xbar_tb;
       table_write(sel, first + (trial % 4), 3500 + trial | 9 << 12 | 16 << 16);
       drain(2000);
     end
+    schedule_lengths();
+    schedule_advance();
     /* verilator unroll_disable */
     for (int s = 6; s <= 11; s++)
       set_stream(s, 0, 0, 0);
+    read_region(3072, 3072 + 17 * 16 - 1, 1);
 
     schedule_writes();
+  endtask
+
+  // Every block length in both tables, with table 0 written last at the index in use
+  task automatic schedule_lengths();
+    int        index;
+    int        length;
+    bit [31:0] words [2];
+
+    /* verilator unroll_disable */
+    for (int k = 0; k < 18; k++) begin
+      index  = 170 + k;
+      length = (k < 16) ? k + 1 : ((k == 16) ? 0 : 24);
+      /* verilator unroll_disable */
+      for (int sel = 1; sel >= 0; sel--) begin
+        words[sel] = rnd_below(WORDS) | rnd_below(16) << 12 | length << 16 | rnd_below(2048) << 21;
+        if (sel == 0 && words[0][11:0] == words[1][11:0])
+          words[0][11:0] = words[1][11:0] + 12'd16;
+        table_write(sel, index, words[sel]);
+      end
+      /* verilator unroll_disable */
+      for (int i = 0; i < 16; i++) begin
+        push_read(6, index << 4 | i);
+        push_read(9, index << 4 | (15 - i));
+      end
+      drain(1000);
+    end
+
+    // a new entry on every beat, with responses held back so that requests wait between stages
+    ready_pct[lane_of(10)] = 10;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 64; i++)
+      push_read(10, (170 + (7 * i) % 18) << 4 | rnd_below(16));
+    drain(3000);
+    traffic_defaults();
+  endtask
+
+  // Table writes to an unused entry while decoder 0 writes step through entries
+  task automatic schedule_advance();
+    int        list[$];
+    int        p;
+    int        start_count;
+    int        total;
+    int        writes;
+
+    /* verilator unroll_disable */
+    for (int e = 0; e < 16; e++)
+      table_write(0, 190 + e, (3072 + 16 * e) | rnd_below(16) << 12 | 16 << 16);
+    traffic_defaults();
+    start_count = accepts[8];
+    total       = 0;
+    /* verilator unroll_disable */
+    for (int walk = 0; walk < 64; walk++)
+      for (int e = 0; e < 16; e++)
+        for (int k = 0; k < 2; k++) begin
+          p = (190 + e) << 4 | ((2 * walk + k) & 15);
+          physical(8, p, list);
+          push_write(8, p, pattern(100 + walk, list[0]));
+          total++;
+        end
+
+    // rewrite entry 210, which no stream uses, while the walk steps between entries
+    reg_write(REG_TBL_INDEX, 210);
+    writes = 0;
+    while (accepts[8] < start_count + total - 100 && writes < 60) begin
+      reg_write(REG_TBL_DATA, (3072 + 16 * 16) | rnd_below(16) << 12 | 16 << 16);
+      writes++;
+    end
+    drain(2000);
+    $display("schedule: %0d table writes while decoder 0 wrote %0d circulant beats", writes, total);
   endtask
 
   // Entry of table 1 at index 224 + slot, with its block inside the slot's 32 words

@@ -170,6 +170,15 @@ The cases below were found while the models, RTL and benches were written.
      - On uniformly random addresses the slowest stream reaches 88% at K = 16, below the 90% target.
      - None: the requirement's workload is the engines' orders on hashed addresses, which reach 97.8%. K = 24 would give 92.9%.
      - Rate table of the models
-
+   * - N6
+     - low
+     - A mutant that starts a second capture of the register command while ``reg_req`` is still held after ``reg_ack`` survives the top-level bench.
+     - None: the four-phase protocol holds the command stable while ``reg_req`` is high, so no port can show it. It stays listed as a survivor.
+     - ``xbar_tb +test=regs`` (requests held 1 to 4 cycles after ``reg_ack``)
+   * - N7
+     - low
+     - The bench takes a read that waits in the port stages across a schedule-table rewrite as using the new entry only if it was accepted after the write started, while the interface lets any read accepted before the acknowledge use either entry.
+     - Open in the bench: with today's pacing no read waits that long, so no run is affected. Writes already take either entry.
+     - ``xbar_tb +test=schedule``
 
 No requirement was eased by these reviews.

@@ -16,7 +16,8 @@ The table compares the targets with what has been measured so far.
 |---|---|---|---|
 | Slowest stream, all 13 active | at least 90% | 99.5% (RTL bench), 97.8% (model) | `signoff --only bench` (hub level), 298aa6a; `make model`, 9430fd8 |
 | Uncontended read, quad input to output | at most 7 cycles | 5 cycles | `quad_tb +test=latency`, 8aee935 |
-| Grant trace against the model | equal on every run | equal on 20 of 20 runs | `make test`, 8b8a20e |
+| Grant trace against the model | equal on every run | equal on 20 of 20 runs | `make test`, c17572b |
+| Mutants caught (sign-off bars 26 of 30, 14 of 20) | quad, hub, top | quad and hub all; top 29 of 30 and 20 of 20 (one survivor no port can show) | `.ci/run`, c17572b |
 | Quad cells | about 20,000 | 18,789 synthesized, 22,362 placed | `runs/quad_trial_place.rst`, 6a318b0 |
 | Hub cells | about 22,000 (plan 34,000) | 60,923 synthesized (51,881 logic cells by the size check) | `runs/hub_size.rst`, f7837f1 |
 | Top's own cells | about 10,000 (plan 6,000) | 2,893 synthesized | `runs/top_trial_place.rst`, 3653e5b |

@@ -15,6 +15,12 @@ SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
 ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=4
 OPENROAD = openroad -no_init -no_splash -exit -threads 4
+
+# Threads are pinned per level (FLOW_THREADS in setup.tcl), so that a stage
+# repeats exactly.
+quad_THREADS = 4
+hub_THREADS  = 8
+top_THREADS  = 8
 TIMED    = /usr/bin/time -f '%C: %e s, %M kB'
 
 .PHONY: FORCE
@@ -44,7 +50,7 @@ $(1)_CONFIG ?= $(FLOW_ROOT)/$(2)/config.mk
 $(1)_BUILD  ?= $(PROJECT)/build/$(2)
 $(1)_ORFS    = $$(ORFS) DESIGN_CONFIG=$$(abspath $$($(1)_CONFIG)) WORK_HOME=$$(abspath $$($(1)_BUILD))/orfs
 $(1)_RESULTS = $$(abspath $$($(1)_BUILD))/orfs/results/asap7/$(2)/base
-$(1)_STAGE   = LEVEL_VARS=$$($(1)_BUILD)/vars.tcl $$(TIMED)
+$(1)_STAGE   = LEVEL_VARS=$$($(1)_BUILD)/vars.tcl FLOW_THREADS=$$($(1)_THREADS) $$(TIMED)
 $(1)_LOG     = $$($(1)_BUILD)/logs
 
 $$($(1)_BUILD)/synth.sha: FORCE
@@ -63,7 +69,7 @@ $$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/synth.sha
 
 $$($(1)_BUILD)/floorplan.sha: FORCE | $$($(1)_BUILD)/1_synth.v
 	$$(call content_hash,$$($(1)_BUILD)/1_synth.v $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
-	    $(FLOW_ROOT)/link.tcl $(FLOW_ROOT)/$(2)/floorplan.tcl)
+	    $(FLOW_ROOT)/link.tcl $(FLOW_ROOT)/scan_swap.tcl $(FLOW_ROOT)/$(2)/floorplan.tcl)
 
 $$($(1)_BUILD)/2_floorplan.odb: $$($(1)_BUILD)/floorplan.sha
 	STAGE_IN=$$($(1)_BUILD)/1_synth.v STAGE_OUT=$$@ $$($(1)_STAGE) \
@@ -87,7 +93,7 @@ $$($(1)_BUILD)/4_tap.odb: $$($(1)_BUILD)/tap.sha
 
 $$($(1)_BUILD)/global_place.sha: FORCE | $$($(1)_BUILD)/4_tap.odb
 	$$(call content_hash,$$($(1)_BUILD)/4_tap.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
-	    $(FLOW_ROOT)/global_place.tcl $(PROJECT)/constraints/$(2).sdc)
+	    $(FLOW_ROOT)/global_place.tcl $(FLOW_ROOT)/scan_stitch.tcl $(PROJECT)/constraints/$(2).sdc)
 
 $$($(1)_BUILD)/5_global_place.odb: $$($(1)_BUILD)/global_place.sha
 	STAGE_IN=$$($(1)_BUILD)/4_tap.odb STAGE_OUT=$$@ $$($(1)_STAGE) \
@@ -127,10 +133,74 @@ $(1)-check-case: $$($(1)_BUILD)/6_placed.odb
 	    (echo "$(1): the floorplan check did not reject the bad case"; exit 1)
 endef
 
+# ----------------------------------------------------------------------------
+# Clock tree, routing and hand-off of one level
+# ----------------------------------------------------------------------------
+
+# $(call back_end_rules,SHORT,DESIGN) after the level's placement rules. The
+# top adds the partitions' views as inputs and has a clock tree script of
+# its own.
+define back_end_rules
+$(1)_CTS_TCL ?= $(FLOW_ROOT)/clock_tree.tcl
+
+$$($(1)_BUILD)/cts.sha: FORCE | $$($(1)_BUILD)/6_placed.odb
+	$$(call content_hash,$$($(1)_BUILD)/6_placed.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
+	    $$($(1)_CTS_TCL) $(PROJECT)/constraints/$(2).sdc $$($(1)_VIEW_INPUTS))
+
+$$($(1)_BUILD)/7_cts.odb: $$($(1)_BUILD)/cts.sha
+	STAGE_IN=$$($(1)_BUILD)/6_placed.odb STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports $$($(1)_STAGE) \
+	    $$(OPENROAD) $$($(1)_CTS_TCL) > $$($(1)_LOG)/7_cts.log 2>&1
+
+$$($(1)_BUILD)/grt.sha: FORCE | $$($(1)_BUILD)/7_cts.odb
+	$$(call content_hash,$$($(1)_BUILD)/7_cts.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
+	    $(FLOW_ROOT)/global_route.tcl $(PROJECT)/constraints/$(2).sdc $$($(1)_VIEW_INPUTS))
+
+$$($(1)_BUILD)/8_grt.odb: $$($(1)_BUILD)/grt.sha
+	STAGE_IN=$$($(1)_BUILD)/7_cts.odb STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports $$($(1)_STAGE) \
+	    $$(OPENROAD) $(FLOW_ROOT)/global_route.tcl > $$($(1)_LOG)/8_grt.log 2>&1
+
+$$($(1)_BUILD)/route.sha: FORCE | $$($(1)_BUILD)/8_grt.odb
+	$$(call content_hash,$$($(1)_BUILD)/8_grt.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
+	    $(FLOW_ROOT)/detail_route.tcl)
+
+$$($(1)_BUILD)/9_route.odb: $$($(1)_BUILD)/route.sha
+	STAGE_IN=$$($(1)_BUILD)/8_grt.odb STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports $$($(1)_STAGE) \
+	    $$(OPENROAD) $(FLOW_ROOT)/detail_route.tcl > $$($(1)_LOG)/9_route.log 2>&1
+
+$$($(1)_BUILD)/final.sha: FORCE | $$($(1)_BUILD)/9_route.odb
+	$$(call content_hash,$$($(1)_BUILD)/9_route.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
+	    $(FLOW_ROOT)/final.tcl $(PROJECT)/constraints/$(2).sdc $$($(1)_VIEW_INPUTS))
+
+$$($(1)_BUILD)/6_final.odb: $$($(1)_BUILD)/final.sha
+	STAGE_IN=$$($(1)_BUILD)/9_route.odb STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports $$($(1)_STAGE) \
+	    $$(OPENROAD) $(FLOW_ROOT)/final.tcl > $$($(1)_LOG)/6_final.log 2>&1
+
+# The flow's stream-out reads the DEF from its own results folder, since the
+# layer file finds the LEFs relative to it.
+$$($(1)_BUILD)/6_final.gds: $$($(1)_BUILD)/6_final.odb
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_BUILD)/6_final.def $$($(1)_RESULTS)/6_final.def
+	$$($(1)_ORFS) GDS_ALLOW_EMPTY='fake.*' $$($(1)_GDS_ARGS) do-gds > $$($(1)_LOG)/6_gds.log 2>&1
+	cp $$($(1)_RESULTS)/6_final.gds $$@
+
+$$($(1)_BUILD)/6_final.png: $$($(1)_BUILD)/6_final.odb $(FLOW_ROOT)/picture.py
+	FLOW_HOME=$$(FLOW_HOME) klayout -zz -r $(FLOW_ROOT)/picture.py -rd level_vars=$$($(1)_BUILD)/vars.tcl \
+	    -rd odb_def=$$($(1)_BUILD)/6_final.def -rd out=$$@ -rd size=900 -rd marked="$$($(1)_MARKED)"
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
+$(1)-cts:   $$($(1)_BUILD)/7_cts.odb
+$(1)-grt:   $$($(1)_BUILD)/8_grt.odb
+$(1)-route: $$($(1)_BUILD)/9_route.odb
+$(1)-final: $$($(1)_BUILD)/6_final.odb $$($(1)_BUILD)/6_final.gds $$($(1)_BUILD)/6_final.png
+
+endef
+
 # Cells marked in the placed pictures: the quad's grant loop, the hub's landing
 quad_MARKED = u_arbiter/ u_age/
 hub_MARKED  = u_landing/
 
 $(eval $(call level_rules,quad,xbar_quad))
 $(eval $(call level_rules,hub,xbar_hub))
+$(eval $(call back_end_rules,quad,xbar_quad))
+$(eval $(call back_end_rules,hub,xbar_hub))
 include $(FLOW_ROOT)/top.mk

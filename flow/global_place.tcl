@@ -17,6 +17,12 @@ buffer_ports -inputs -outputs
 
 global_placement -timing_driven -routability_driven -density 0.60 \
     -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/scan_stitch.tcl
 estimate_parasitics -placement
 
 # The partial blockage of the ECO room has served once cells are spread.

@@ -4,7 +4,11 @@
 
 source $::env(LEVEL_VARS)
 source $::env(PLATFORM_TCL)
-set_thread_count 4
+set threads 4
+if {[info exists ::env(FLOW_THREADS)]} {
+    set threads $::env(FLOW_THREADS)
+}
+set_thread_count $threads
 
 # ----------------------------------------------------------------------------
 # Corners

@@ -18,8 +18,8 @@ $(1)_VIEWS   = $$($(1)_BUILD)/views
 $(1)_VIEW_DB = $$(lastword $$(wildcard $$($(1)_BUILD)/4_tap.odb $$($(1)_BUILD)/6_placed.odb $$($(1)_BUILD)/6_final.odb))
 
 $$($(1)_VIEWS)/views.sha: FORCE
-	$$(call content_hash,$$($(1)_VIEW_DB) $$($(1)_BUILD)/vars.tcl $(PROJECT)/constraints/$(2).sdc \
-	    $(FLOW_ROOT)/views.tcl,$$($(1)_VIEW_DB))
+	$$(call content_hash,$$($(1)_VIEW_DB) $$(wildcard $$(basename $$($(1)_VIEW_DB)).spef) $$($(1)_BUILD)/vars.tcl \
+	    $(PROJECT)/constraints/$(2).sdc $(FLOW_ROOT)/views.tcl,$$($(1)_VIEW_DB))
 
 $(1)_VIEW_FILES = $$(addprefix $$($(1)_VIEWS)/$(2),.lef _slow.lib _fast.lib _typical.lib)
 
@@ -47,7 +47,7 @@ top_CONFIG ?= $(FLOW_ROOT)/xbar_top/config.mk
 top_BUILD  ?= $(PROJECT)/build/xbar_top
 top_ORFS    = $(ORFS) DESIGN_CONFIG=$(abspath $(top_CONFIG)) WORK_HOME=$(abspath $(top_BUILD))/orfs
 top_RESULTS = $(abspath $(top_BUILD))/orfs/results/asap7/xbar_top/base
-top_STAGE   = LEVEL_VARS=$(top_BUILD)/vars.tcl $(TIMED)
+top_STAGE   = LEVEL_VARS=$(top_BUILD)/vars.tcl FLOW_THREADS=$(top_THREADS) $(TIMED)
 top_LOG     = $(top_BUILD)/logs
 
 # Cells marked in the placed picture: the south strip and the wake-up flops
@@ -72,7 +72,7 @@ $(top_BUILD)/1_synth.v: $(top_BUILD)/synth.sha | $(TOP_VIEWS)
 # placement times the paths into and out of them by their models.
 $(top_BUILD)/floorplan.sha: FORCE | $(top_BUILD)/1_synth.v $(TOP_VIEWS)
 	$(call content_hash,$(top_BUILD)/1_synth.v $(top_BUILD)/vars.tcl $(TOP_VIEWS) $(FLOW_ROOT)/setup.tcl \
-	    $(FLOW_ROOT)/link.tcl $(FLOW_ROOT)/xbar_top/floorplan.tcl)
+	    $(FLOW_ROOT)/link.tcl $(FLOW_ROOT)/scan_swap.tcl $(FLOW_ROOT)/xbar_top/floorplan.tcl)
 
 $(top_BUILD)/2_floorplan.odb: $(top_BUILD)/floorplan.sha
 	STAGE_IN=$(top_BUILD)/1_synth.v STAGE_OUT=$@ $(top_STAGE) \
@@ -96,7 +96,7 @@ $(top_BUILD)/4_tap.odb: $(top_BUILD)/tap.sha
 
 $(top_BUILD)/global_place.sha: FORCE | $(top_BUILD)/4_tap.odb
 	$(call content_hash,$(top_BUILD)/4_tap.odb $(top_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
-	    $(FLOW_ROOT)/global_place.tcl $(PROJECT)/constraints/xbar_top.sdc $(TOP_VIEWS))
+	    $(FLOW_ROOT)/global_place.tcl $(FLOW_ROOT)/scan_stitch.tcl $(PROJECT)/constraints/xbar_top.sdc $(TOP_VIEWS))
 
 $(top_BUILD)/5_global_place.odb: $(top_BUILD)/global_place.sha
 	STAGE_IN=$(top_BUILD)/4_tap.odb STAGE_OUT=$@ $(top_STAGE) \
@@ -121,3 +121,13 @@ top-pdn:          $(top_BUILD)/3_pdn.odb
 top-tap:          $(top_BUILD)/4_tap.odb
 top-global-place: $(top_BUILD)/5_global_place.odb
 top-place:        $(top_BUILD)/6_placed.odb $(top_BUILD)/6_placed.png
+
+# ----------------------------------------------------------------------------
+# Top level clock tree, routing and hand-off
+# ----------------------------------------------------------------------------
+
+# The top's stream-out merges the partitions' layouts.
+top_CTS_TCL     = $(FLOW_ROOT)/xbar_top/clock_tree.tcl
+top_VIEW_INPUTS = $(TOP_VIEWS)
+top_GDS_ARGS    = ADDITIONAL_GDS='$(abspath $(quad_BUILD))/6_final.gds $(abspath $(hub_BUILD))/6_final.gds'
+$(eval $(call back_end_rules,top,xbar_top))

@@ -42,9 +42,19 @@ foreach line [split [read $source_file] "\n"] {
 }
 close $source_file
 close $target_file
+
+# A routed partition is timed on its propagated tree and extracted wires
+set parasitics [file rootname $::env(STAGE_IN)].spef
+if {[file exists $parasitics]} {
+    set ::clock_tree_built 1
+}
 read_sdc $view_sdc
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+if {[file exists $parasitics]} {
+    read_spef $parasitics
+} else {
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Views

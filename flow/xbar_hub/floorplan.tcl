@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/../setup.tcl
 source [file dirname [info script]]/../link.tcl
+source [file dirname [info script]]/../scan_swap.tcl
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -153,5 +154,12 @@ foreach variable {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
     set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
     repair_tie_fanout -separation 0 $library/$cell/$port
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Stitched after global placement, as scan port index and clock
+odb::dbStringProperty_create $block scan_chains "0:clk_core 1:clk_core 2:clk_core 3:clk_core 4:clk_core 5:clk_core"
 
 write_db $::env(STAGE_OUT)

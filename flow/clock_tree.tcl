@@ -1,0 +1,140 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl : clock tree, port budgets and timing repair
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+file mkdir $::env(REPORTS)
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own and clock
+# them well ahead of the registers. Their clock pins leave the net here and
+# join the register tree's nearest leaf afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[string tolower [[$iterm getMTerm] getName]] eq "clk"} {
+            lappend macro_clocks [list $iterm [$iterm getNet]]
+            $iterm disconnect
+        }
+    }
+}
+puts "Clock tree: [llength $macro_clocks] macro clock pins held back"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+# Clock nets are routed on M4 to M6 with the root's double spacing, so the
+# estimate takes M5 rather than the platform's far higher clock resistance.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -sink_clustering_size 24 \
+    -sink_clustering_max_diameter 40 \
+    -repair_clock_nets
+
+# Every macro clock pin gets a leaf buffer of its own, a twin of the nearest
+# leaf driver on the same parent net, so that the macro is clocked with the
+# registers around it.
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(S?DFF|SDF)} [[$inst getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {$driver ne "" && $registers > 0} {
+        lassign [$driver getLocation] x y
+        lappend leaves [list $driver $x $y]
+    }
+}
+foreach entry $macro_clocks {
+    lassign $entry iterm old_net
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+        lassign $leaf driver leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no clock leaf for [[$iterm getInst] getName]"
+    }
+    set macro_name [[$iterm getInst] getName]
+    set twin [odb::dbInst_create $block [$best getMaster] "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $macro_name _]"]
+    set twin_net [odb::dbNet_create $block "clknet_macro_[regsub -all {[^A-Za-z0-9]} $macro_name _]"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$best findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    $iterm connect $twin_net
+    $twin setLocation [expr {int($x)}] [expr {int($y)}]
+    $twin setPlacementStatus PLACED
+    puts [format "Clock tree: %s on its own leaf beside %s" $macro_name [$best getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets after the tree
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_latency -include_internal_latency > $::env(REPORTS)/7_cts.latency.rpt
+report_clock_skew -digits 1 >> $::env(REPORTS)/7_cts.latency.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# Hold is repaired with margin for the flat timing of the hierarchy, which
+# reads a few picoseconds worse than the block alone.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 12 -setup_margin 10 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set report [open $::env(REPORTS)/7_cts.summary w]
+puts $report [format "wns_ps            %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts $report [format "tns_ps            %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+puts $report [format "hold_wns_ps       %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+close $report
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $::env(REPORTS)/7_cts.setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $::env(REPORTS)/7_cts.hold.rpt
+report_design_area
+
+global_connect
+write_db $::env(STAGE_OUT)

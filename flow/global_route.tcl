@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl : global routing and repair on its parasitics
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/setup.tcl
+file mkdir $::env(REPORTS)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $layers 0.25
+pin_access
+global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $::env(REPORTS)/8_grt.congestion.rpt
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set_placement_padding -global -left 1 -right 1
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/8_grt.repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 12 -setup_margin 5 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/8_grt.repair_timing.rpt
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set report [open $::env(REPORTS)/8_grt.summary w]
+puts $report [format "wns_ps            %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts $report [format "tns_ps            %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+puts $report [format "hold_wns_ps       %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+close $report
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $::env(REPORTS)/8_grt.setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $::env(REPORTS)/8_grt.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/8_grt.drv.rpt
+report_design_area
+
+global_connect
+write_db $::env(STAGE_OUT)

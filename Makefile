@@ -8,6 +8,7 @@ SHELL := /bin/bash
 LEVELS := xbar_quad xbar_hub xbar_top
 
 include flow/flow.mk
+include checks/checks.mk
 
 .PHONY: help test model bench early ci signoff
 

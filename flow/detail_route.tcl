@@ -13,8 +13,6 @@ file mkdir $::env(REPORTS)
 # ASAP7's technology file holds no antenna rules, so no diodes are placed.
 detailed_route \
     -output_drc $::env(REPORTS)/9_route.drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -drc_report_iter_step 5 \
     -verbose 1
 

@@ -49,6 +49,17 @@ set report [open $::env(REPORTS)/6_final.summary w]
 puts $report [format "wns_ps            %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 puts $report [format "tns_ps            %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 puts $report [format "hold_wns_ps       %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# Mean clock arrival at the registers, slow corner: the top pads its own
+# registers and balances the partitions' root branches by this figure.
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+puts $report [format "clock_min_ps      %.1f" [lindex $arrivals 0]]
+puts $report [format "clock_mean_ps     %.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+puts $report [format "clock_max_ps      %.1f" [lindex $arrivals end]]
 set loop [get_cells -quiet u_arbiter/*]
 if {[llength $loop]} {
     set path [find_timing_paths -path_delay max -corner slow -through $loop]

@@ -47,7 +47,7 @@ top_CONFIG ?= $(FLOW_ROOT)/xbar_top/config.mk
 top_BUILD  ?= $(PROJECT)/build/xbar_top
 top_ORFS    = $(ORFS) DESIGN_CONFIG=$(abspath $(top_CONFIG)) WORK_HOME=$(abspath $(top_BUILD))/orfs
 top_RESULTS = $(abspath $(top_BUILD))/orfs/results/asap7/xbar_top/base
-top_STAGE   = LEVEL_VARS=$(top_BUILD)/vars.tcl FLOW_THREADS=$(top_THREADS) $(TIMED)
+top_STAGE   = LEVEL_VARS=$(top_BUILD)/vars.tcl FLOW_THREADS=$(top_THREADS) PROJECT_BUILD=$(PROJECT)/build $(TIMED)
 top_LOG     = $(top_BUILD)/logs
 
 # Cells marked in the placed picture: the south strip and the wake-up flops

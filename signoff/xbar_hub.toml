@@ -70,3 +70,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# Power: the sustained workload's window by default; the idle power check
+# runs the idle window with -D power_run=test=idle and its own figures.
+[vars]
+power_run  = "test=workload"
+power_from = "workload_start_ns"
+power_to   = "workload_end_ns"
+
+[power]
+workload = "$power_run"
+from_ns  = "$power_from"
+to_ns    = "$power_to"

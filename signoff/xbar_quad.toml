@@ -48,3 +48,7 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# Power: the run that keeps every bank busy
+[power]
+workload = "test=saturate"

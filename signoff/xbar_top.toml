@@ -56,3 +56,15 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, released through the reset synchronizers"
+
+# Power: the sustained workload's window by default; the idle power check
+# runs the idle window with -D power_run=test=idle and its own figures.
+[vars]
+power_run  = "test=workload"
+power_from = "workload_start_ns"
+power_to   = "workload_end_ns"
+
+[power]
+workload = "$power_run"
+from_ns  = "$power_from"
+to_ns    = "$power_to"

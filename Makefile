@@ -9,6 +9,7 @@ LEVELS := xbar_quad xbar_hub xbar_top
 
 include flow/flow.mk
 include checks/checks.mk
+include tests/sim.mk
 
 .PHONY: help test model bench early ci signoff
 

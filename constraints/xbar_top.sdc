@@ -91,9 +91,15 @@ set_input_delay {*}$reg -min 0 $reg_inputs
 set_output_delay {*}$reg -max $reg_delay $reg_outputs
 set_output_delay {*}$reg -min 0 $reg_outputs
 
-# Scan, south edge, at half the period of clk_core
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+# Scan, south edge, at half the period of clk_core. The scan enable is held
+# in capture and changes only between shift cycles at 100 MHz, so outside
+# shift mode it is given the partitions' own link budget rather than half
+# the core period, which its buffer trees inside the partitions can't meet.
+set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
+set scan_enable_delay [expr {$mode eq "shift" ? $other_delay : 350}]
+set_input_delay {*}$core -max $scan_enable_delay [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max $other_delay $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max $other_delay $scan_outputs

@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[string tolower [[$iterm getMTerm] getName]] eq "clk"} {
+        if {[regexp -nocase {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
             lappend macro_clocks [list $iterm [$iterm getNet]]
             $iterm disconnect
         }
@@ -43,8 +43,33 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # Every macro clock pin gets a leaf buffer of its own, a twin of the nearest
-# leaf driver on the same parent net, so that the macro is clocked with the
-# registers around it.
+# leaf buffer, so that the macro is clocked with the registers around it. The
+# macros' clock pins sit on the ungated port net, so only buffers whose chain
+# back to the clock port passes no clock gate qualify.
+proc ungated_buffer {inst} {
+    while 1 {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || $input eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [$input getNet]
+        if {$net eq "NULL" || $net eq ""} {
+            return 0
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set inst ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+            }
+        }
+        if {$inst eq ""} {
+            return 0
+        }
+    }
+}
 set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -60,7 +85,7 @@ foreach net [$block getNets] {
             incr registers
         }
     }
-    if {$driver ne "" && $registers > 0} {
+    if {$driver ne "" && $registers > 0 && [ungated_buffer $driver]} {
         lassign [$driver getLocation] x y
         lappend leaves [list $driver $x $y]
     }
@@ -81,9 +106,13 @@ foreach entry $macro_clocks {
     if {$best eq ""} {
         error "no clock leaf for [[$iterm getInst] getName]"
     }
-    set macro_name [[$iterm getInst] getName]
+    # A register file has two clock pins, and each gets its own leaf.
+    set macro_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set twin [odb::dbInst_create $block [$best getMaster] "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $macro_name _]"]
     set twin_net [odb::dbNet_create $block "clknet_macro_[regsub -all {[^A-Za-z0-9]} $macro_name _]"]
+    if {$twin eq "NULL" || $twin_net eq "NULL"} {
+        error "clock leaf for $macro_name could not be created"
+    }
     $twin_net setSigType CLOCK
     [$twin findITerm A] connect [[$best findITerm A] getNet]
     [$twin findITerm Y] connect $twin_net

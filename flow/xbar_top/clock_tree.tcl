@@ -60,18 +60,68 @@ clock_tree_synthesis \
     -clk_nets [list [$branch_net getName] [$reg_net getName]] \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable \
-    -repair_clock_nets
+    -sink_clustering_enable
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Partition trunks
+# ----------------------------------------------------------------------------
+
+# A buffer between a net's driver and the given loads, as a clock repeater
+set repeater_count 0
+proc insert_repeater {net loads master x y} {
+    set name clkbuf_trunk_$::repeater_count
+    incr ::repeater_count
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $::block clknet_trunk_$::repeater_count]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc partition_pin {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return $iterm
+        }
+    }
+    error "[$gate getName] drives no partition pin directly"
+}
+
+# Each root gate drives a line of repeaters, at most 80 um apart, up the
+# channel to its partition's clock pin, so that no pin sees the weak gate
+# through a long wire.
+set pitch 80000
+foreach gate $gates {
+    set pin [partition_pin $gate]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lassign [$gate getLocation] gate_x gate_y
+    set length [expr {abs($pin_x - $gate_x) + abs($pin_y - $gate_y)}]
+    set stages [expr {max(1, int(ceil(double($length) / $pitch)))}]
+    set net [[$gate findITerm GCLK] getNet]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set fraction [expr {double($stage) / $stages}]
+        set x [expr {$gate_x + $fraction * ($pin_x - $gate_x)}]
+        set y [expr {$gate_y + 1080 + $fraction * ($pin_y - $gate_y)}]
+        set buffer [insert_repeater $net [list $pin] BUFx16f_ASAP7_75t_L $x $y]
+        set net [[$buffer findITerm Y] getNet]
+    }
+    puts "Clock tree: [$gate getName] drives [[$pin getInst] getName] through $stages repeaters"
+}
+detailed_placement
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-
-# Long gate-to-partition wires get repeaters
-repair_clock_nets
-detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -91,41 +141,41 @@ proc internal_latency {design} {
     return $value
 }
 
-proc leaf_arrival {gate} {
-    set net [[$gate findITerm GCLK] getNet]
-    set sinks [list $net]
-    while {[llength $sinks]} {
-        set net [lindex $sinks 0]
-        set sinks [lrange $sinks 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
-                set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-                set arrival [get_property $pin arrival_max_rise]
-                return [list $inst [expr {$arrival + [internal_latency [[$inst getMaster] getName]]}]]
-            }
-            if {[$iterm isInputSignal]} {
-                set output [$inst findITerm Y]
-                if {$output ne "NULL"} {
-                    lappend sinks [$output getNet]
-                }
-            }
-        }
-    }
-    error "[$gate getName] reaches no partition"
-}
-
 proc gate_arrivals {} {
     set arrivals {}
     foreach gate $::gates {
-        lassign [leaf_arrival $gate] inst arrival
+        set iterm [partition_pin_of_tree $gate]
+        set inst [$iterm getInst]
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set arrival [expr {[get_property $pin arrival_max_rise] + [internal_latency [[$inst getMaster] getName]]}]
         dict set arrivals $gate $arrival
-        puts [format "Clock tree: %s %s mean leaf %.1f ps" [$gate getName] [$inst getName] $arrival]
+        puts [format "Clock tree: %s pin %.1f ps, mean leaf %.1f ps" [$inst getName] \
+            [get_property $pin arrival_max_rise] $arrival]
     }
     return $arrivals
 }
 
-# Gates of nearer partitions get repeaters at their output until every
+proc partition_pin_of_tree {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                return $iterm
+            }
+            set next [[[$iterm getInst] findITerm Y] getNet]
+        }
+        if {$next eq ""} {
+            error "[$gate getName] reaches no partition"
+        }
+        set net $next
+    }
+}
+
+# Gates of nearer partitions get delay buffers at their output until every
 # partition's leaves are within a buffer's delay of the slowest.
 set step 15.0
 set padding 0
@@ -135,9 +185,15 @@ for {set round 0} {$round < 20} {incr round} {
     set padded 0
     dict for {gate arrival} $arrivals {
         if {$target - $arrival > $step} {
+            set net [[$gate findITerm GCLK] getNet]
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
             lassign [$gate getLocation] x y
-            insert_buffer -buffer_cell $buffer_cell -net [[[$gate findITerm GCLK] getNet] getName] \
-                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 1.0}]]
+            insert_repeater $net $loads BUFx4_ASAP7_75t_L $x [expr {$y + 1080}]
             incr padded
             incr padding
         }
@@ -145,9 +201,10 @@ for {set round 0} {$round < 20} {incr round} {
     if {$padded == 0} {
         break
     }
+    detailed_placement
     estimate_parasitics -placement
 }
-puts "Clock tree: $padding repeaters balance the partitions"
+puts "Clock tree: $padding delay buffers balance the partitions"
 
 # ----------------------------------------------------------------------------
 # Top register padding
@@ -177,12 +234,12 @@ for {set round 0} {$round < 40} {incr round} {
         break
     }
     lassign [$branch getLocation] x y
-    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins clkbuf_top_branch/A] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    insert_repeater [[$branch findITerm A] getNet] [list [$branch findITerm A]] BUFx4_ASAP7_75t_L $x $y
     incr delays
+    detailed_placement
     estimate_parasitics -placement
 }
-puts "Clock tree: $delays buffers pad the top branch"
+puts "Clock tree: $delays delay buffers pad the top branch"
 
 report_clock_latency -include_internal_latency > $::env(REPORTS)/7_cts.latency.rpt
 

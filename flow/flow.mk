@@ -142,6 +142,7 @@ endef
 # its own.
 define back_end_rules
 $(1)_CTS_TCL ?= $(FLOW_ROOT)/clock_tree.tcl
+$(1)_GRT_ADJUSTMENT ?= 0.25
 
 $$($(1)_BUILD)/cts.sha: FORCE | $$($(1)_BUILD)/6_placed.odb
 	$$(call content_hash,$$($(1)_BUILD)/6_placed.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
@@ -153,10 +154,12 @@ $$($(1)_BUILD)/7_cts.odb: $$($(1)_BUILD)/cts.sha
 
 $$($(1)_BUILD)/grt.sha: FORCE | $$($(1)_BUILD)/7_cts.odb
 	$$(call content_hash,$$($(1)_BUILD)/7_cts.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
-	    $(FLOW_ROOT)/global_route.tcl $(PROJECT)/constraints/$(2).sdc $$($(1)_VIEW_INPUTS))
+	    $(FLOW_ROOT)/global_route.tcl $(PROJECT)/constraints/$(2).sdc $$($(1)_VIEW_INPUTS), \
+	    $$(filter-out 0.25,$$($(1)_GRT_ADJUSTMENT)))
 
 $$($(1)_BUILD)/8_grt.odb: $$($(1)_BUILD)/grt.sha
-	STAGE_IN=$$($(1)_BUILD)/7_cts.odb STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports $$($(1)_STAGE) \
+	STAGE_IN=$$($(1)_BUILD)/7_cts.odb STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports \
+	    GRT_ADJUSTMENT=$$($(1)_GRT_ADJUSTMENT) $$($(1)_STAGE) \
 	    $$(OPENROAD) $(FLOW_ROOT)/global_route.tcl > $$($(1)_LOG)/8_grt.log 2>&1
 
 $$($(1)_BUILD)/route.sha: FORCE | $$($(1)_BUILD)/8_grt.odb
@@ -167,12 +170,25 @@ $$($(1)_BUILD)/9_route.odb: $$($(1)_BUILD)/route.sha
 	STAGE_IN=$$($(1)_BUILD)/8_grt.odb STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports $$($(1)_STAGE) \
 	    $$(OPENROAD) $(FLOW_ROOT)/detail_route.tcl > $$($(1)_LOG)/9_route.log 2>&1
 
-$$($(1)_BUILD)/final.sha: FORCE | $$($(1)_BUILD)/9_route.odb
+# The last repair runs on extracted parasitics and leaves a block that meets
+# timing as it is.
+$$($(1)_BUILD)/eco.sha: FORCE | $$($(1)_BUILD)/9_route.odb
 	$$(call content_hash,$$($(1)_BUILD)/9_route.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
+	    $(FLOW_ROOT)/extract.tcl $(FLOW_ROOT)/timing_eco.tcl $(PROJECT)/constraints/$(2).sdc $$($(1)_VIEW_INPUTS))
+
+$$($(1)_BUILD)/9_eco.odb: $$($(1)_BUILD)/eco.sha
+	STAGE_IN=$$($(1)_BUILD)/9_route.odb STAGE_OUT=$$($(1)_BUILD)/reports/9_route.spef $$($(1)_STAGE) \
+	    $$(OPENROAD) $(FLOW_ROOT)/extract.tcl > $$($(1)_LOG)/9_extract.log 2>&1
+	STAGE_IN=$$($(1)_BUILD)/9_route.odb STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports \
+	    ECO_SPEF=$$($(1)_BUILD)/reports/9_route.spef $$($(1)_STAGE) \
+	    $$(OPENROAD) $(FLOW_ROOT)/timing_eco.tcl > $$($(1)_LOG)/9_eco.log 2>&1
+
+$$($(1)_BUILD)/final.sha: FORCE | $$($(1)_BUILD)/9_eco.odb
+	$$(call content_hash,$$($(1)_BUILD)/9_eco.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
 	    $(FLOW_ROOT)/final.tcl $(PROJECT)/constraints/$(2).sdc $$($(1)_VIEW_INPUTS))
 
 $$($(1)_BUILD)/6_final.odb: $$($(1)_BUILD)/final.sha
-	STAGE_IN=$$($(1)_BUILD)/9_route.odb STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports $$($(1)_STAGE) \
+	STAGE_IN=$$($(1)_BUILD)/9_eco.odb STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports $$($(1)_STAGE) \
 	    $$(OPENROAD) $(FLOW_ROOT)/final.tcl > $$($(1)_LOG)/6_final.log 2>&1
 
 # The flow's stream-out reads the DEF from its own results folder, since the
@@ -187,13 +203,18 @@ $$($(1)_BUILD)/6_final.png: $$($(1)_BUILD)/6_final.odb $(FLOW_ROOT)/picture.py
 	FLOW_HOME=$$(FLOW_HOME) klayout -zz -r $(FLOW_ROOT)/picture.py -rd level_vars=$$($(1)_BUILD)/vars.tcl \
 	    -rd odb_def=$$($(1)_BUILD)/6_final.def -rd out=$$@ -rd size=900 -rd marked="$$($(1)_MARKED)"
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
 $(1)-cts:   $$($(1)_BUILD)/7_cts.odb
 $(1)-grt:   $$($(1)_BUILD)/8_grt.odb
 $(1)-route: $$($(1)_BUILD)/9_route.odb
+$(1)-eco:   $$($(1)_BUILD)/9_eco.odb
 $(1)-final: $$($(1)_BUILD)/6_final.odb $$($(1)_BUILD)/6_final.gds $$($(1)_BUILD)/6_final.png
 
 endef
+
+# The hub's west pin field and reorder buffers fill M3 to 80%, and at the
+# stock 0.25 three gcells stayed one track over after 30 extra iterations.
+hub_GRT_ADJUSTMENT = 0.20
 
 # Cells marked in the placed pictures: the quad's grant loop, the hub's landing
 quad_MARKED = u_arbiter/ u_age/

@@ -11,7 +11,7 @@ file mkdir $::env(REPORTS)
 # ----------------------------------------------------------------------------
 
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $layers 0.25
+set_global_routing_layer_adjustment $layers $::env(GRT_ADJUSTMENT)
 pin_access
 global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $::env(REPORTS)/8_grt.congestion.rpt

@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------------
+# timing_eco.tcl : last setup and hold repair on the routed block
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/setup.tcl
+file mkdir $::env(REPORTS)
+
+proc slack_summary {label} {
+    return [format "%-8s setup %7.1f ps  tns %9.1f ps  hold %7.1f ps" $label \
+        [expr {[sta::worst_slack_cmd max] * 1e12}] \
+        [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+        [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+# The parasitics come from a session of their own, because extraction drops
+# the router's patches from the database that this stage writes.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+set report [open $::env(REPORTS)/9_eco.summary w]
+puts $report [slack_summary before]
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $::env(REPORTS)/9_eco.before_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $::env(REPORTS)/9_eco.before_hold.rpt
+
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+    puts $report "no repair needed"
+    close $report
+    write_db $::env(STAGE_OUT)
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Cells are recorded first, so that only the nets of new, resized or moved
+# cells lose their wires and the rest of the routing stays as it is.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+
+# Only new and resized cells may move while they are legalized
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts $report "cells new, resized or moved: $changed, nets rerouted: [dict size $touched]"
+global_route -end_incremental
+
+detailed_route \
+    -output_drc $::env(REPORTS)/9_eco.drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+close $report
+report_design_area
+write_db $::env(STAGE_OUT)

@@ -10,6 +10,8 @@ LEVELS := xbar_quad xbar_hub xbar_top
 include flow/flow.mk
 include checks/checks.mk
 include tests/sim.mk
+include eco/eco.mk
+include flow/sta/sta.mk
 
 .PHONY: help test model bench early ci signoff
 

@@ -95,8 +95,14 @@ set_output_delay {*}$reg -min 0 $reg_outputs
 # in capture and changes only between shift cycles at 100 MHz, so outside
 # shift mode it is given the partitions' own link budget rather than half
 # the core period, which its buffer trees inside the partitions can't meet.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# Chain 15 runs through the register front end, so its ports are timed on
+# clk_reg.
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend scan_outputs [get_ports "scan_out\[$chain\]"]
+}
 set scan_enable_delay [expr {$mode eq "shift" ? $other_delay : 350}]
 set_input_delay {*}$core -max $scan_enable_delay [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
@@ -104,6 +110,10 @@ set_input_delay {*}$core -max $other_delay $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max $other_delay $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
+set_input_delay {*}$reg -max $reg_delay [get_ports {scan_in[15]}]
+set_input_delay {*}$reg -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$reg -max $reg_delay [get_ports {scan_out[15]}]
+set_output_delay {*}$reg -min 0 [get_ports {scan_out[15]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

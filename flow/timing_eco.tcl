@@ -28,15 +28,8 @@ report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_c
     -fields {slew cap fanout} -digits 1 > $::env(REPORTS)/9_eco.before_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $::env(REPORTS)/9_eco.before_hold.rpt
 
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
-    puts $report "no repair needed"
-    close $report
-    write_db $::env(STAGE_OUT)
-    exit
-}
-
 # ----------------------------------------------------------------------------
-# Repair
+# Port buffers
 # ----------------------------------------------------------------------------
 
 # Cells are recorded first, so that only the nets of new, resized or moved
@@ -46,8 +39,70 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The scan chains are stitched after the ports were buffered, and take the
+# chain ports straight to the first and last flops. Each such port gets its
+# buffer back here, beside its pin.
+proc port_side_cells {bterm net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+            lappend cells [$iterm getInst]
+        }
+    }
+    return $cells
+}
+
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    foreach inst [port_side_cells $bterm $net] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            lappend bare_ports $bterm
+            break
+        }
+    }
+}
+
+if {[llength $bare_ports] == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+    puts $report "no repair needed"
+    close $report
+    write_db $::env(STAGE_OUT)
+    exit
+}
+
 remove_fillers
 global_route -start_incremental
+
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set port_nets {}
+foreach bterm $bare_ports {
+    set net [$bterm getNet]
+    set name [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$name"]
+    set port_net [odb::dbNet_create $block "port_net_$name"]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend port_nets $port_net $net
+    puts $report "port buffer on [$bterm getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 
@@ -67,6 +122,9 @@ foreach inst $locked {
 }
 
 set touched {}
+foreach net $port_nets {
+    dict set touched [$net getName] $net
+}
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -3,22 +3,28 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] flat_design.tcl]
+set mode $::env(SIGNOFF_MODE)
+set label "$corner/$mode"
 
-set clock_name   clk_core
+# Limits of the specification, then the planned split
+set clock_name    clk_core
 set max_insertion 595.0
-set max_skew     100.0
-set top_budget   220.0
-set top_skew     40.0
-set leaf_budget  300.0
-set leaf_skew    60.0
+set max_skew      100.0
+set top_budget    220.0
+set top_skew      40.0
+set leaf_budget   300.0
+set leaf_skew     60.0
 
 if {!$propagated} {
     error "the clock tree is measured with propagated clocks only"
 }
-set clock [get_clocks $clock_name]
+if {![llength [get_clocks -quiet $clock_name]]} {
+    error "the SDC creates no clock $clock_name"
+}
 
 # Rising-edge arrival midway between the early and late derated figures,
-# which is the nominal tree delay; empty where the clock does not arrive.
+# which is the tree's own delay and the same measure as the SDC's mean
+# arrival. Empty where the clock does not arrive.
 proc arrival {pin} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
@@ -27,6 +33,17 @@ proc arrival {pin} {
         return ""
     }
     return [expr {($early + $late) / 2.0}]
+}
+
+proc slew {pin} {
+    set values {}
+    foreach edge {rise fall} {
+        set value [get_property $pin slew_max_$edge]
+        if {[string is double -strict $value] && abs($value) < 1e20} {
+            lappend values $value
+        }
+    }
+    return [expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : ""}]
 }
 
 proc spread {values} {
@@ -46,25 +63,74 @@ proc figure {value} {
 }
 
 # ----------------------------------------------------------------------------
-# Sinks
+# Clock network
 # ----------------------------------------------------------------------------
 
-# Register clock pins, and every clock pin of a memory macro that the clock
-# reaches (the register-file write clock is not a register clock to sta).
-set sinks [all_registers -clock $clock_name -clock_pins]
-set memories [get_cells -quiet -hierarchical -filter "is_memory == 1"]
-foreach pin [get_pins -quiet -of_objects $memories -filter "direction == input"] {
-    if {[get_property $pin is_clock] && [lsearch -exact [lmap item [get_property $pin clocks] {get_name $item}] $clock_name] >= 0} {
-        lappend sinks $pin
+# The tree is traced from the port through wires and combinational arcs
+# (buffers, inverters, gates and muxes). A pin that carries timing checks or
+# a clock-to-output arc and passes the clock no further is a sink, so every
+# register and SRAM clock pin counts, the register-file write clocks too.
+set port_pin [sta::get_port_pin [get_ports $clock_name]]
+set tree_pins [dict create [get_full_name $port_pin] $port_pin]
+set sinks {}
+set sink_names {}
+set queue [list $port_pin]
+while {[llength $queue]} {
+    set next {}
+    foreach pin $queue {
+        set onward 0
+        set checked 0
+        foreach vertex [$pin vertices] {
+            set edges [$vertex out_edge_iterator]
+            while {[$edges has_next]} {
+                set edge [$edges next]
+                set role [$edge role]
+                if {$role in {wire combinational}} {
+                    set load [$edge to_pin]
+                    if {$role eq "combinational"} {
+                        set onward 1
+                    }
+                    if {![dict exists $tree_pins [get_full_name $load]]} {
+                        dict set tree_pins [get_full_name $load] $load
+                        lappend next $load
+                    }
+                } elseif {$role in {setup hold recovery removal "Reg Clk to Q" "Latch En to Q"}} {
+                    set checked 1
+                }
+            }
+            $edges finish
+        }
+        if {$checked && !$onward} {
+            lappend sinks $pin
+            dict set sink_names [get_full_name $pin] 1
+        }
+    }
+    set queue $next
+}
+
+# Every register that the SDC clocks by clk_core must be among the sinks
+set missing {}
+foreach pin [all_registers -clock $clock_name -clock_pins] {
+    if {![dict exists $sink_names [get_full_name $pin]]} {
+        lappend missing [get_full_name $pin]
     }
 }
 
-# Level of each sink: the partition instance that holds it, or the top
+# Level of a pin: the partition instance that holds it, or the top
 set copies {}
 dict for {partition names} $instances {
     lappend copies {*}$names
 }
-set levels [concat [list $::env(STA_TOP)] $copies]
+proc level_of {name} {
+    global copies top
+    foreach copy $copies {
+        if {[string match $copy/* $name]} {
+            return $copy
+        }
+    }
+    return $top
+}
+
 set arrivals {}
 set unreached {}
 set slowest ""
@@ -73,12 +139,7 @@ set sink_report [open $reports/clock_sinks.rpt w]
 puts $sink_report [format "%-10s %10s %10s  %s" Level "Arrival" "Slew" Pin]
 foreach pin $sinks {
     set name [get_full_name $pin]
-    set level $::env(STA_TOP)
-    foreach copy $copies {
-        if {[string match $copy/* $name]} {
-            set level $copy
-        }
-    }
+    set level [level_of $name]
     set time [arrival $pin]
     if {$time eq ""} {
         lappend unreached $name
@@ -91,7 +152,7 @@ foreach pin $sinks {
     if {$fastest eq "" || $time < [lindex $fastest 0]} {
         set fastest [list $time $name]
     }
-    puts $sink_report [format "%-10s %10.1f %10.1f  %s" $level $time [get_property $pin slew_max_rise] $name]
+    puts $sink_report [format "%-10s %10.1f %10s  %s" $level $time [figure [slew $pin]] $name]
 }
 close $sink_report
 
@@ -100,11 +161,11 @@ close $sink_report
 # ----------------------------------------------------------------------------
 
 puts ""
-puts "Arrival at the sinks of $clock_name ($corner corner, ps from the $clock_name port)"
+puts "Arrival at the sinks of $clock_name ($label, ps from the clock source)"
 puts ""
 puts [format "%-10s %8s %10s %10s %10s" Level Sinks Min Max Skew]
 set everything {}
-foreach level $levels {
+foreach level [concat [list $top] $copies] {
     set values [expr {[dict exists $arrivals $level] ? [dict get $arrivals $level] : {}}]
     lappend everything {*}$values
     lassign [spread $values] low high skew
@@ -116,8 +177,8 @@ puts ""
 if {$slowest ne ""} {
     puts [format "Latest sink   %8.1f ps  %s" {*}$slowest]
     puts [format "Earliest sink %8.1f ps  %s" {*}$fastest]
-    puts ""
 }
+puts ""
 
 # ----------------------------------------------------------------------------
 # Root gates
@@ -174,9 +235,59 @@ foreach copy $copies {
     budget_line "$copy leaf skew" $skew $leaf_skew
 }
 puts ""
-puts "The split above is the plan's and is reported only. The verdict holds the"
-puts "totals to the requirement. The SDC sets no clock-path transition limit, so"
-puts "clock slew is not judged here (sink slews are listed in clock_sinks.rpt)."
+puts "The split is the plan's and is reported only. The verdict below holds"
+puts "the totals to the specification."
+puts ""
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# Every tree pin is held to its tightest limit, which report_check_types
+# takes from the SDC (set_max_transition, with -clock_path where given) and
+# from Liberty.
+set text [capture {
+    report_check_types -max_slew -violators
+}]
+# Names are compared without escape characters, which the report and
+# get_full_name may place differently.
+set plain_names {}
+dict for {name pin} $tree_pins {
+    dict set plain_names [string map {\\ ""} $name] 1
+}
+set over {}
+set violations 0
+foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)} $line -> name limit value slack]} {
+        continue
+    }
+    incr violations
+    if {[dict exists $plain_names [string map {\\ ""} $name]]} {
+        lappend over [list $name $limit $value]
+    }
+}
+if {$violations != [regexp -all {\(VIOLATED\)} $text]} {
+    error "report_check_types gave slew lines that were not understood"
+}
+
+set worst_slew {}
+set pin_report [open $reports/clock_pins.rpt w]
+puts $pin_report [format "%-10s %10s %10s  %s" Level "Arrival" "Slew" Pin]
+dict for {name pin} $tree_pins {
+    set value [slew $pin]
+    set level [level_of $name]
+    if {$value ne "" && (![dict exists $worst_slew $level] || $value > [lindex [dict get $worst_slew $level] 0])} {
+        dict set worst_slew $level [list $value $name]
+    }
+    puts $pin_report [format "%-10s %10s %10s  %s" $level [figure [arrival $pin]] [figure $value] $name]
+}
+close $pin_report
+puts [format "%-10s %10s  %s" Level "Max slew" "Pin"]
+foreach level [concat [list $top] $copies] {
+    if {[dict exists $worst_slew $level]} {
+        puts [format "%-10s %10.1f  %s" $level {*}[dict get $worst_slew $level]]
+    }
+}
 puts ""
 
 # ----------------------------------------------------------------------------
@@ -184,12 +295,18 @@ puts ""
 # ----------------------------------------------------------------------------
 
 lassign [spread $everything] low high skew
-verdict [expr {[llength $everything] > 0}] "clock sinks reached" "[llength $everything] of [expr {[llength $everything] + [llength $unreached]}]"
-verdict [expr {![llength $unreached]}] "clock sinks unreached" \
-    "[llength $unreached][expr {[llength $unreached] ? ", first [lindex $unreached 0]" : ""}]"
-verdict [expr {$high ne "" && $high <= $max_insertion}] "clock insertion $corner" "max [figure $high] ps, min [figure $low] ps, limit $max_insertion ps"
-verdict [expr {$skew ne "" && $skew <= $max_skew}] "clock skew $corner" "[figure $skew] ps, limit $max_skew ps"
+verdict [expr {[llength $sinks] > 0 && ![llength $missing]}] "clock sinks traced" \
+    "[llength $sinks] sinks, [llength $missing] registers of $clock_name not among them[expr {[llength $missing] ? ", first [lindex $missing 0]" : ""}]"
+verdict [expr {![llength $unreached]}] "clock sinks reached" \
+    "[llength $everything] of [llength $sinks][expr {[llength $unreached] ? ", first without arrival [lindex $unreached 0]" : ""}]"
+verdict [expr {$high ne "" && $high <= $max_insertion}] "clock insertion $label" \
+    "max [figure $high] ps, min [figure $low] ps, limit $max_insertion ps"
+verdict [expr {$skew ne "" && $skew <= $max_skew}] "clock skew $label" "[figure $skew] ps, limit $max_skew ps"
+set first_over [lindex [lsort -real -decreasing -index 2 $over] 0]
+verdict [expr {![llength $over]}] "clock slew $label" [expr {[llength $over] \
+    ? "[llength $over] of [dict size $tree_pins] tree pins over their limit, worst [lindex $first_over 0] at [lindex $first_over 2] ps (limit [lindex $first_over 1] ps)" \
+    : "[dict size $tree_pins] tree pins within their limits"}]
 puts ""
 puts [format "clock tree %s: %s (insertion %s ps, skew %s ps)" \
-    $corner [expr {$failures ? "FAIL" : "PASS"}] [figure $high] [figure $skew]]
+    $label [expr {$failures ? "FAIL" : "PASS"}] [figure $high] [figure $skew]]
 exit [expr {$failures ? 1 : 0}]

@@ -2,7 +2,7 @@
 # flat_design.tcl : top and partitions linked flat for sta
 # ----------------------------------------------------------------------------
 
-sta::set_thread_count 2
+sta::set_thread_count 4
 set corner $::env(STA_CORNER)
 set reports $::env(STA_REPORTS)
 file mkdir $reports
@@ -16,7 +16,8 @@ proc verdict {ok item detail} {
     }
 }
 
-# Report text of a command; unlike with_output_to_variable, an error stops the run
+# Text of a report. An error stops the run, where with_output_to_variable
+# would hide it.
 proc capture {body} {
     sta::redirect_string_begin
     set code [catch {uplevel 1 $body} result]
@@ -34,21 +35,28 @@ proc require_file {path} {
     return $path
 }
 
+proc write_report {name text} {
+    global reports
+    set file [open [file join $reports $name] w]
+    puts $file $text
+    close $file
+}
+
 # ----------------------------------------------------------------------------
 # Liberty of the corner
 # ----------------------------------------------------------------------------
 
-# Each level's list for the corner, less the partitions' own views, which the
-# netlists replace. A file listed at both corners is a typical-only view.
+# The first level is the top. Each level's list for the corner is read, less
+# the partitions' own views, which the netlists replace. A file listed at
+# both corners is a typical-only view.
+set levels $::env(STA_LEVELS)
+set top [lindex $levels 0]
+set partitions [lrange $levels 1 end]
 set corner_list [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]
 set libraries {}
 set single_view {}
-set partitions {}
-foreach vars $::env(STA_LEVEL_VARS) {
-    source [require_file $vars]
-    if {$::env(DESIGN_NAME) ne $::env(STA_TOP)} {
-        lappend partitions $::env(DESIGN_NAME)
-    }
+foreach level $levels {
+    source [require_file $::env(STA_VARS_$level)]
     foreach library $::env($corner_list) {
         if {$library ni $libraries} {
             lappend libraries $library
@@ -75,15 +83,14 @@ foreach library $libraries {
 # Netlists
 # ----------------------------------------------------------------------------
 
-foreach netlist $::env(STA_PARTITION_NETLISTS) {
-    read_verilog [require_file $netlist]
+foreach level [concat $partitions [list $top]] {
+    read_verilog [require_file $::env(STA_NETLIST_$level)]
 }
-read_verilog [require_file $::env(STA_TOP_NETLIST)]
 
 # Tap and filler cells have no timing model and link as black boxes. They
 # are counted below, and any other black box fails the link.
 suppress_msg 198 199
-link_design $::env(STA_TOP)
+link_design $top
 
 set physical_only {TAPCELL_* FILLER* DECAP*}
 set black_boxes {}
@@ -115,11 +122,9 @@ verdict [expr {![llength $unexpected]}] "link black boxes" \
 set instances {}
 foreach partition $partitions {
     set copies [get_cells -quiet -filter "ref_name == $partition" *]
-    foreach copy $copies {
-        dict lappend instances $partition [get_full_name $copy]
-    }
     set linked 0
     foreach copy $copies {
+        dict lappend instances $partition [get_full_name $copy]
         incr linked [get_property $copy is_hierarchical]
     }
     verdict [expr {[llength $copies] > 0 && $linked == [llength $copies]}] "link $partition" \
@@ -130,25 +135,35 @@ foreach partition $partitions {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-read_spef [require_file $::env(STA_TOP_SPEF)]
-foreach {partition spef} $::env(STA_PARTITION_SPEFS) {
-    require_file $spef
-    if {![dict exists $instances $partition]} {
+# One RCX file a level serves both corners, since ASAP7 has one set of
+# extraction rules. Each copy of a partition reads it under its own path.
+foreach level $levels {
+    set spef $::env(STA_SPEF_$level)
+    if {$spef eq ""} {
+        verdict 0 "parasitics $level" "no SPEF given, wires of this level count as ideal"
         continue
     }
-    foreach path [dict get $instances $partition] {
+    require_file $spef
+    if {$level eq $top} {
+        read_spef $spef
+        verdict 1 "parasitics $level" $spef
+        continue
+    }
+    if {![dict exists $instances $level]} {
+        continue
+    }
+    foreach path [dict get $instances $level] {
         read_spef -path $path $spef
     }
+    verdict 1 "parasitics $level" "$spef, [llength [dict get $instances $level]] copies"
 }
 
 # A driver without parasitics counts against the check unless it has no load
-# at all (a dangling output, which no extractor annotates).
+# at all (a dangling output, which an extractor may leave out).
 set text [capture {
     report_parasitic_annotation -report_unannotated
 }]
-set text_report [open $reports/annotation.rpt w]
-puts $text_report $text
-close $text_report
+write_report annotation.rpt $text
 
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
@@ -198,19 +213,29 @@ verdict [expr {$loaded == 0}] "parasitics annotated" \
 # With a built tree the SDC takes its port budgets from the mean clock
 # arrival, so the flag is set before it is read.
 set propagated [expr {$::env(STA_CLOCKS) eq "propagated"}]
+verdict $propagated "propagated clocks" \
+    [expr {$propagated ? "every clock" : "ideal clocks asked for, which is no sign-off result"}]
 if {$propagated} {
     set ::clock_tree_built 1
 }
+
+# clk_core and clk_reg share no common period. Every path between them is
+# bounded by set_max_delay, so the warning that each report repeats is
+# left out.
+suppress_msg 1010
 read_sdc [require_file $::env(STA_SDC)]
 if {$propagated} {
     set_propagated_clock [all_clocks]
 }
 
-# Sign-off times with 5% OCV. The derates are set again here so that the flat
-# figures stand on the same basis whatever the SDC holds, and cells that have
-# only a typical view take 10%, as in the partitions' own constraints.
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+# Sign-off times with 5% OCV on cells and nets. The derates are set again
+# here so that the flat figures stand on the same basis whatever the SDC
+# holds, and cells that have only a typical view take 10%, as in the
+# partitions' own constraints.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
 foreach library $single_view {
     foreach lib [get_libs *] {
         if {[get_property $lib filename] eq $library} {
@@ -226,11 +251,17 @@ foreach library $single_view {
 # open either way.
 set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] \
     -filter "lib_pin_name == SE"]
+set freed_pins {}
 if {$::env(SIGNOFF_MODE) eq "shift" && [llength $gate_enables]} {
     suppress_msg 1521
     set_logic_dc $gate_enables
+    set freed_pins [lmap pin $gate_enables {get_full_name $pin}]
 }
 
+# A full update comes first, because sta 3.1 crashed on a pin arrival read
+# before any timing update with propagated clocks.
+sta::worst_slack -max
+
 if {[info exists ::env(STA_CASE)] && $::env(STA_CASE) ne ""} {
-    source $::env(STA_CASE)
+    source [require_file $::env(STA_CASE)]
 }

@@ -6,12 +6,50 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set mode $::env(SIGNOFF_MODE)
 set label "$corner/$mode"
 
-proc path_slack {args} {
-    set ends [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
-    if {![llength $ends]} {
-        return ""
+# Items of table for every copy of a partition
+proc gather {partition table} {
+    global instances
+    set found {}
+    if {[dict exists $instances $partition]} {
+        foreach copy [dict get $instances $partition] {
+            if {[dict exists $table $copy]} {
+                lappend found {*}[dict get $table $copy]
+            }
+        }
     }
-    return [format %.1f [get_property [lindex $ends 0] slack]]
+    return $found
+}
+
+# Worst slack and the sum of negative slacks over the endpoints of the
+# selected paths; both empty where no path is found.
+proc slack_figures {side selection} {
+    set ends [find_timing_paths {*}$selection -path_delay $side -sort_by_slack \
+        -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    if {![llength $ends]} {
+        set ends [find_timing_paths {*}$selection -path_delay $side -sort_by_slack -group_path_count 1]
+    }
+    if {![llength $ends]} {
+        return {"" ""}
+    }
+    set worst ""
+    set total 0.0
+    foreach end $ends {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+    }
+    return [list $worst $total]
+}
+
+proc figure {value} {
+    if {$value eq ""} {
+        return "no path"
+    }
+    return [format %.1f $value]
 }
 
 # ----------------------------------------------------------------------------
@@ -43,6 +81,15 @@ report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fano
 report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $reports/setup_endpoints.rpt
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $reports/hold_endpoints.rpt
 
+puts [format "%-6s %10s  %s" Check "Slack" "Startpoint -> endpoint"]
+foreach {check side} {setup max hold min} {
+    foreach end [lrange [find_timing_paths -path_delay $side -group_path_count 3 -sort_by_slack] 0 2] {
+        puts [format "%-6s %10.1f  %s -> %s" $check [get_property $end slack] \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+}
+puts ""
+
 # ----------------------------------------------------------------------------
 # Partition boundaries
 # ----------------------------------------------------------------------------
@@ -54,14 +101,8 @@ dict for {partition copies} $instances {
         dict set boundary $copy [get_pins $copy/*]
     }
 }
-set hub_pins {}
-set quad_pins {}
-foreach copy [expr {[dict exists $instances xbar_hub] ? [dict get $instances xbar_hub] : {}}] {
-    lappend hub_pins {*}[dict get $boundary $copy]
-}
-foreach copy [expr {[dict exists $instances xbar_quad] ? [dict get $instances xbar_quad] : {}}] {
-    lappend quad_pins {*}[dict get $boundary $copy]
-}
+set hub_pins [gather xbar_hub $boundary]
+set quad_pins [gather xbar_quad $boundary]
 
 # Endpoints inside each instance: register data pins and memory inputs
 set endpoints {}
@@ -81,32 +122,34 @@ set groups {}
 dict for {copy pins} $boundary {
     dict set groups "through $copy" [list -through $pins]
 }
-set hub_endpoints {}
-set quad_endpoints {}
-foreach copy [expr {[dict exists $instances xbar_hub] ? [dict get $instances xbar_hub] : {}}] {
-    lappend hub_endpoints {*}[dict get $endpoints $copy]
-}
-foreach copy [expr {[dict exists $instances xbar_quad] ? [dict get $instances xbar_quad] : {}}] {
-    lappend quad_endpoints {*}[dict get $endpoints $copy]
-}
 if {[llength $hub_pins] && [llength $quad_pins]} {
-    dict set groups "hub to quads" [list -through $hub_pins -to $quad_endpoints]
-    dict set groups "quads to hub" [list -through $quad_pins -to $hub_endpoints]
+    dict set groups "hub to quads" [list -through $hub_pins -to [gather xbar_quad $endpoints]]
+    dict set groups "quads to hub" [list -through $quad_pins -to [gather xbar_hub $endpoints]]
 }
 
-puts [format "%-22s %14s %14s" "Boundary group" "Setup (ps)" "Hold (ps)"]
-set boundary_report [open $reports/boundary.rpt w]
-close $boundary_report
+puts [format "%-16s %12s %12s %12s %12s" "Boundary" "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS"]
+set boundary_results {}
+file delete -force $reports/boundary.rpt
 dict for {name selection} $groups {
-    set setup [path_slack {*}$selection -path_delay max]
-    set hold [path_slack {*}$selection -path_delay min]
-    puts [format "%-22s %14s %14s" $name [expr {$setup eq "" ? "no path" : $setup}] [expr {$hold eq "" ? "no path" : $hold}]]
-    if {$setup eq "" || $hold eq ""} {
-        verdict 0 "boundary $name" "no constrained path through the boundary"
-    }
+    lassign [slack_figures max $selection] setup_worst setup_total
+    lassign [slack_figures min $selection] hold_worst hold_total
+    puts [format "%-16s %12s %12s %12s %12s" $name [figure $setup_worst] [figure $setup_total] \
+        [figure $hold_worst] [figure $hold_total]]
+    dict set boundary_results $name [list $setup_worst $setup_total $hold_worst $hold_total]
     report_checks {*}$selection -path_delay min_max -digits 1 >> $reports/boundary.rpt
 }
 puts ""
+
+# A group without any constrained path means a boundary that the SDC or the
+# link left untimed.
+dict for {name figures} $boundary_results {
+    lassign $figures setup_worst setup_total hold_worst hold_total
+    set timed [expr {$setup_worst ne "" && $hold_worst ne ""}]
+    set ok [expr {$timed && $setup_worst >= 0 && $hold_worst >= 0}]
+    verdict $ok "boundary $name" [expr {$timed \
+        ? "setup [figure $setup_worst] ps (TNS [figure $setup_total]), hold [figure $hold_worst] ps (TNS [figure $hold_total])" \
+        : "no constrained path through the boundary"}]
+}
 
 # ----------------------------------------------------------------------------
 # Constraint coverage
@@ -115,16 +158,34 @@ puts ""
 set text [capture {
     check_setup -verbose
 }]
-set check_report [open $reports/check_setup.rpt w]
-puts $check_report $text
-close $check_report
-set unconstrained 0
-regexp {There (?:are|is) (\d+) unconstrained endpoints?} $text -> unconstrained
+write_report check_setup.rpt $text
+
+# The gate SE pins freed for shift have no arrival and are left out here
+set listed 0
+regexp {There (?:are|is) (\d+) unconstrained endpoints?} $text -> listed
+set unconstrained {}
+set parsed 0
+set section ""
+foreach line [split $text \n] {
+    if {[string match Warning:* $line]} {
+        set section $line
+    } elseif {[string match "*unconstrained endpoint*" $section] && [string trim $line] ne ""} {
+        set name [string trim $line]
+        incr parsed
+        if {$name ni $freed_pins} {
+            lappend unconstrained $name
+        }
+    }
+}
+if {$parsed != $listed} {
+    error "check_setup listed $parsed of $listed unconstrained endpoints"
+}
 set other_warnings [regexp -all -line {^Warning: } $text]
-if {$unconstrained} {
+if {$listed} {
     incr other_warnings -1
 }
-verdict [expr {$unconstrained == 0}] "unconstrained endpoints" "$unconstrained (list in check_setup.rpt)"
+verdict [expr {![llength $unconstrained]}] "unconstrained endpoints" \
+    "[llength $unconstrained] of $listed listed, less [llength $freed_pins] freed gate SE pins (check_setup.rpt)"
 verdict [expr {$other_warnings == 0}] "check_setup" "$other_warnings other warnings"
 
 # ----------------------------------------------------------------------------

@@ -215,7 +215,7 @@ puts "Clock tree: $padding delay buffers balance the partitions"
 proc top_mean {} {
     set values {}
     foreach pin [all_registers -clock_pins -clock clk_core] {
-        set inst [$::block findInst [get_full_name [get_property $pin instance]]]
+        set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
         if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
             continue
         }

@@ -90,12 +90,19 @@ quad-gate-case: build/xbar_quad/6_placed.odb
 ci:
 	bash .ci/run
 
-# Every level is rebuilt through its last written stage, then signed off in
-# full; stages after placement are not written yet, so the layout, timing and
-# deck checks fail on missing files until they are.
-signoff: quad-place hub-place top-place
+# Every level is rebuilt to GDS, the B1 ECO is taken on the routed quad, each
+# level is signed off in full, and then the project's own checks run, since
+# the IR sum and idle power read the sign-off runs. Every step runs, and the
+# target fails after the last one if any failed.
+SIGNOFF_CHECKS = flat-timing clock-tree checks scan-shift four-state four-state-netlist
+
+signoff: quad-final hub-final top-final
 	@status=0; \
+	$(MAKE) eco-b1 || status=1; \
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

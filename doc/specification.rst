@@ -493,8 +493,9 @@ face one shared channel of about 10 um, which holds the two banks' input
 select and capture registers. A pair is then about 2 x 16.72 + 10 = 43 um
 wide, and the two pairs take about 90 um with halos. The queues and the
 arbiter fill the remaining 65 um between the link pins and the banks, with the
-return mux and lane registers along the west edge. Placement room and spare
-cells are kept beside the arbiter for the B1 change.
+return mux and lane registers along the west edge. Placement room is kept
+beside the arbiter for the B1 change. No spare cells are placed, because the
+B1 change adds its own cells and legalizes them beside their loads.
 
 The quad's link pins are on its west edge on M4 and M6. They number 495
 request inputs (13 valid, 26 bank, 104 row, 32 tag and 320 write data bits),

@@ -143,6 +143,7 @@ endef
 define back_end_rules
 $(1)_CTS_TCL ?= $(FLOW_ROOT)/clock_tree.tcl
 $(1)_GRT_ADJUSTMENT ?= 0.25
+$(1)_GRT_ARGS       ?=
 
 $$($(1)_BUILD)/cts.sha: FORCE | $$($(1)_BUILD)/6_placed.odb
 	$$(call content_hash,$$($(1)_BUILD)/6_placed.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
@@ -155,11 +156,11 @@ $$($(1)_BUILD)/7_cts.odb: $$($(1)_BUILD)/cts.sha
 $$($(1)_BUILD)/grt.sha: FORCE | $$($(1)_BUILD)/7_cts.odb
 	$$(call content_hash,$$($(1)_BUILD)/7_cts.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
 	    $(FLOW_ROOT)/global_route.tcl $(PROJECT)/constraints/$(2).sdc $$($(1)_VIEW_INPUTS), \
-	    $$(filter-out 0.25,$$($(1)_GRT_ADJUSTMENT)))
+	    $$(filter-out 0.25,$$($(1)_GRT_ADJUSTMENT)) $$($(1)_GRT_ARGS))
 
 $$($(1)_BUILD)/8_grt.odb: $$($(1)_BUILD)/grt.sha
 	STAGE_IN=$$($(1)_BUILD)/7_cts.odb STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports \
-	    GRT_ADJUSTMENT=$$($(1)_GRT_ADJUSTMENT) $$($(1)_STAGE) \
+	    GRT_ADJUSTMENT=$$($(1)_GRT_ADJUSTMENT) GRT_ARGS='$$($(1)_GRT_ARGS)' $$($(1)_STAGE) \
 	    $$(OPENROAD) $(FLOW_ROOT)/global_route.tcl > $$($(1)_LOG)/8_grt.log 2>&1
 
 $$($(1)_BUILD)/route.sha: FORCE | $$($(1)_BUILD)/8_grt.odb

@@ -13,7 +13,7 @@ file mkdir $::env(REPORTS)
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $layers $::env(GRT_ADJUSTMENT)
 pin_access
-global_route -congestion_iterations 30 -verbose \
+global_route -congestion_iterations 30 -verbose {*}$::env(GRT_ARGS) \
     -congestion_report_file $::env(REPORTS)/8_grt.congestion.rpt
 estimate_parasitics -global_routing
 
@@ -25,14 +25,14 @@ set_placement_padding -global -left 1 -right 1
 repair_design -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/8_grt.repair_design.rpt
+global_route -end_incremental {*}$::env(GRT_ARGS) -congestion_report_file $::env(REPORTS)/8_grt.repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 12 -setup_margin 5 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/8_grt.repair_timing.rpt
+global_route -end_incremental {*}$::env(GRT_ARGS) -congestion_report_file $::env(REPORTS)/8_grt.repair_timing.rpt
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------

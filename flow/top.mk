@@ -128,6 +128,11 @@ top-place:        $(top_BUILD)/6_placed.odb $(top_BUILD)/6_placed.png
 
 # The top's stream-out merges the partitions' layouts.
 top_CTS_TCL     = $(FLOW_ROOT)/xbar_top/clock_tree.tcl
+
+# One scan enable net from the channel east of the hub to four wake-up flops
+# in the west pin strip finds no global route around the hub (136 gcells,
+# GRT-0116). It is left to the detailed router and listed as open.
+top_GRT_ARGS    = -allow_congestion
 top_VIEW_INPUTS = $(TOP_VIEWS)
 top_GDS_ARGS    = ADDITIONAL_GDS='$(abspath $(quad_BUILD))/6_final.gds $(abspath $(hub_BUILD))/6_final.gds'
 $(eval $(call back_end_rules,top,xbar_top))

@@ -17,7 +17,14 @@ dash means the stage did not produce the figure.
    hub, size      f7837f1    detailed placement    +41.6     0         -6.9       \-          \-     10,057      hub_size.rst
    top, first     3653e5b    detailed placement    +42.4     0         -3.6       \-          \-     404         top_trial_place.rst
    top, second    3653e5b    detailed placement    +105.8    0         -1.3       \-          \-     404         top_trial_place.rst
+   quad, route    9d92db4    final, GDS            +58.5     0         +7.8       0           0      3,481       quad_route.rst
+   quad, ports    c7981c3    final, GDS            +102.2    0         +7.8       0           0      3,481       quad_route.rst
+   quad, B1       c7981c3    ECO route             +58.7     0         +7.8       \-          0      3,481       quad_b1_trial.rst
+   hub, cts       d4c6b40    clock tree            +7.4      0         -13.1      \-          \-     \-          hub_route.rst
+   hub, grt       78fe093    global route          -45.9     -628.0    +2.2       0           \-     \-          hub_route.rst
+   hub, route     c7981c3    final, GDS            -9.2      -52.5     +7.7       0           0      11,746      hub_route.rst
    =============  =========  ====================  ========  ========  =========  ==========  =====  ==========  ======================
 
-Area is the standard-cell area after placement, without taps and fill; for
-the top it counts the top's own cells only.
+Area is the standard-cell area after placement, or sign-off's cell area for
+a routed level, without taps and fill; for the top it counts the top's own
+cells only. DRC is the detailed router's count.

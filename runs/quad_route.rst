@@ -50,6 +50,15 @@ and reroutes only those nets. It also repairs setup and hold on the extracted
 parasitics where a block misses them, and passes a clean block through
 unchanged.
 
+On the quad the stage added two buffers and rerouted four nets (16 minutes,
+12 GB). The final setup slack rose to +102.2 ps, because the chain outputs
+had been the worst paths, and hold stayed at +7.8 ps. ``signoff run`` then
+gave SIGNOFF PASS (28 checks passed, six not applicable, among them antenna,
+since the kit has no antenna rules), with setup +103.5 ps and hold +7.84 ps
+in its own reading. A run with ``--record`` wrote the quad's figures to
+``runs/signoff.csv``. The scan shift simulation passed on both chains of the
+final netlist (0 mismatches).
+
 .. image:: xbar_quad_final.png
 
 The picture shows the routed quad, grant-loop cells in red.

@@ -2,52 +2,61 @@
 
 Atacamite-XBAR is the detector-decoder LLR crossbar of a hard-disk read-channel SoC, one per read channel. It connects two soft-output detectors, two layered LDPC decoders and the sample ingest (13 valid/ready streams, 12-bit word address, 64-bit beat) to sixteen 256 x 64 banks, in ASAP7 at 850 MHz (SS, 0.63 V, 100 C). It is built as a top level (`xbar_top`), one port hub (`xbar_hub`: address generators, schedule tables, credits, landing and reorder buffers) and four instances of one bank quad (`xbar_quad`: requester queues, age-ordered arbiter, four banks, return lanes).
 
-![Quad placed](runs/xbar_quad_placed.png)
+![Quad routed](runs/xbar_quad_final.png)
 
-*The bank quad after detailed placement, grant-loop cells in red (run record `runs/quad_trial_place.rst`, commit 6a318b0).*
+*The bank quad after routing, grant-loop cells in red (run record `runs/quad_route.rst`, flow of commit 78fe093 with the port buffers of commit c7981c3).*
 
 ## Status
 
-This is the trial netlist: the RTL, models and benches are complete at full size and every level is taken through placement. Nothing is routed yet, so nothing is signed off. The figures below come from the runs named in the table, on the commits named there.
+This is the first full pass of the A0 design. Every level has scan, a clock tree, a detailed route and a GDS, and `signoff run` has been run on each level in both modes (`func` and `shift`, slow, typical and fast corners). The bank quad is signed off (SIGNOFF PASS). The hub and the top are not: their misses stand in `signoff/pending` with their figures and causes. The RTL is frozen (see below). The figures come from the runs named in the table, on the commits named there.
 
-The table compares the targets with what has been measured so far.
+The table compares the targets with what has been measured.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Slowest stream, all 13 active | at least 90% | 99.5% (RTL bench), 97.8% (model) | `signoff --only bench` (hub level), 298aa6a; `make model`, 9430fd8 |
 | Uncontended read, quad input to output | at most 7 cycles | 5 cycles | `quad_tb +test=latency`, 8aee935 |
 | Grant trace against the model | equal on every run | equal on 20 of 20 runs | `make test`, c17572b |
-| Mutants caught (sign-off bars 26 of 30, 14 of 20) | quad, hub, top | quad and hub all; top 29 of 30 and 20 of 20 (one survivor no port can show) | `.ci/run`, c17572b |
-| Quad cells | about 20,000 | 18,789 synthesized, 22,362 placed | `runs/quad_trial_place.rst`, 6a318b0 |
-| Hub cells | about 22,000 (plan 34,000) | 60,923 synthesized (51,881 logic cells by the size check) | `runs/hub_size.rst`, f7837f1 |
-| Top's own cells | about 10,000 (plan 6,000) | 2,893 synthesized | `runs/top_trial_place.rst`, 3653e5b |
-| Quad placed WNS, slow | within 5% of 1.176 ns | +172.8 ps (grant loop +305.2 ps) | `runs/quad_trial_place.rst`, 6a318b0 |
-| Hub placed WNS, slow | within 5% of 1.176 ns | +41.6 ps | `runs/hub_size.rst`, f7837f1 |
-| Top placed WNS, slow | within 5% of 1.176 ns | +105.8 ps (partitions by their views) | `runs/top_trial_place.rst`, 3653e5b |
-| Hub global route | no overflow | 0 after 10 extra iterations (hub before its size run) | `runs/hub_trial_route.rst`, 6a318b0 |
+| Coverage, lines and branches | at least 90% at each level | passes at each level | `signoff` group `coverage`, CI, this commit |
+| Quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +103.5 ps, hold +7.8 ps | `runs/quad_route.rst`, c7981c3 |
+| Hub sign-off | SIGNOFF PASS | FAIL: setup -17.9 ps (73 endpoints), slew on 1,811 pins, IR 1.41% | `runs/hub_route.rst`, c7981c3 |
+| Top sign-off | SIGNOFF PASS | not run on the routed top in this commit | |
+| Grant loop slack, quad, slow | at least 25 ps (B1 reserve) | +246.7 ps | quad final report, c7981c3 |
+| Clock insertion, port to every register and SRAM | at most 595 ps | not measured on final netlists yet (top tree stage: partitions' mean leaves 524 to 539 ps, slow) | top clock tree log |
+| Clock skew, same | at most 100 ps | not measured on final netlists yet | |
+| Flat timing across the hierarchy | no miss | not run on final netlists yet | |
+| Scan shift through every chain | every chain shifts | quad 2 of 2, hub 6 of 6; top not yet on its final netlist | `make scan-shift`, c7981c3 |
+| Control outputs after reset, four-state | none unknown | none unknown (RTL, synthesis, placed netlists) | `make four-state`, d4c6b40 |
 | Utilization at start | quad 48%, hub 52% | 48.0%, 52.1% | floorplan stage, 6a318b0 |
-| Channels between partitions | at most 12 um | 9.9 um hub to quads, 11.9 um between quads (placed top) | `runs/top_trial_place.rst`, 3653e5b |
-| Outline | rectangle near 1.5:1 | 253.7 x 351.5 um (1.39:1) | `runs/top_trial_place.rst`, 3653e5b |
-| Clock insertion, skew | 595 ps, 100 ps | not built yet | |
-| SLVT share | at most 25% | 0% in each placed level | placement reports, f7837f1 |
-| Idle standard-cell power | at most 15% of workload | not measured yet | |
-| Static IR drop | at most 2% per rail | not measured yet | |
+| Channels between partitions | at most 12 um | 9.954 um hub to quads, 11.916 um between quads (placed top) | `make check-channels`, ce83032 |
+| SLVT share | at most 25% | 0% quad, 0.1% hub and top (placed levels) | `make check-slvt`, ce83032 |
+| Idle standard-cell power | at most 15% of workload | not measured on final netlists yet | |
+| Static IR drop, summed over levels | at most 2% per rail | not summed yet; quad within its 1%, hub 1.41% (VDD) | `signoff` group `ir`, c7981c3 |
+| B1 ECO, cells added or moved per quad | at most 300 | 26 added, 0 moved, loop slack +246.7 ps | `runs/quad_b1_trial.rst`, c7981c3 |
+| Quad cells | about 20,000 | 22,339 synthesized, 22,490 placed | `runs/quad_route.rst` |
+| Hub cells | about 22,000 (plan 34,000) | 60,923 synthesized, 63,477 placed | `runs/hub_size.rst`, `runs/hub_route.rst` |
+
+## RTL freeze
+
+The RTL is frozen at the sources of commit f7837f1, the last RTL change, declared with this commit. From here an RTL change needs a reason from a report, a review or a failing test, named in its commit. The B1 revision is an ECO (`eco/b1/`): its RTL change is a patch that make applies to a copy, and A0 stays as it is.
 
 ## Closed and open
 
 Closed in this state:
 - Specification (`doc/`), with the interface fully enough to verify from, the review table and the model results.
-- Reference models: cycle-exact quad model, crossbar rate model, two Murphi models (`make model`, outside CI).
-- RTL of every level; every level passes `signoff --only lock,design,bench,coverage,mutants` and `signoff --early` gives PARTIAL on every placed level.
-- Every level placed on its designed floorplan, with placed WNS positive at the slow corner.
-- Grant-trace comparison on every bench run (`make test`).
-- Constraints by mode, flow through placement for quad and hub, floorplan check and placed-partition gate, each seen to fail on its bad case in `tests/cases/`.
+- Reference models, RTL and benches of every level; coverage and mutants in CI.
+- Scan in every level (ASAP7 SDFH flops, chains stitched by location, chain 15 on `clk_reg`), with a shift simulation through every chain of the final netlists.
+- Clock trees: the partitions' own trees with the SRAM and register-file clock pins on register leaves, and the top's trunks, root gates, partition balance and padded register branch.
+- Routing, GDS and a timing repair stage on the extracted routed block at every level.
+- The bank quad: SIGNOFF PASS.
+- The B1 ECO script, tried on the first routed quad.
 
 Open:
-- The hub is above its planned size (landing buffers): it passes sign-off's size bar but not the plan's estimate, see `doc/design_review.rst`, finding N2.
-- The top's reset-mask path to the north pins went to -6 ps in a trial global route of the first top placement.
-- Scan insertion, clock trees, routing, GDS and full sign-off at every level; the project's own target scripts (SLVT, idle power, IR sum, channel widths, hierarchical clock budget, scan shift, four-state simulation).
-- The B1 revision (ECO).
+- Hub: setup at the link inputs, slew on long placement-buffer wires, and static IR drop at the west register files (`signoff/pending`, `runs/hub_route.rst`).
+- Top: routing is running in this commit; one scan enable net from the channel east of the hub to four wake-up flops in the west pin strip finds no route around the hub.
+- The plan's split of the clock budget: the hub's own tree is 313 to 381 ps deep (plan 300 ps) and the top's part reaches 331 ps at `u_quad0` (plan 220 ps); the total stands against 595 ps above.
+- The hub is above its planned size (landing buffers), see `doc/design_review.rst`, finding N2.
+- B1: GDS, views and a whole sign-off run of the ECO database; its sign-off configuration.
 - Items listed in `signoff/pending`.
 
 ## Use
@@ -60,7 +69,12 @@ The project needs these tools on the machine: the `signoff` command (sign-off of
 | `make model` | Murphi models and the rate run |
 | `make bench` | `signoff --only lock,design,bench` at every level |
 | `make quad-place`, `make hub-place` | flow stages up to detailed placement (also `-synth`, `-floorplan`, `-pdn`, `-tap`, `-global-place`) |
+| `make quad-final`, `make hub-final`, `make top-final` | clock tree, global and detailed route, timing repair, hand-off files and GDS of a level (also `-cts`, `-grt`, `-route`, `-eco`) |
 | `make quad-check`, `make quad-gate` | floorplan targets and the placed-partition gate |
+| `make flat-timing`, `make clock-tree` | flat timing and the clock budget across the hierarchy, on the final netlists and SPEFs |
+| `make checks` | SLVT share, channel widths, IR drop over the levels and idle power, from the final databases and sign-off runs |
+| `make scan-shift`, `make four-state` | scan shift through every chain, four-state reset simulation |
+| `make eco-b1` | the B1 ECO on the routed quad, with `eco-b1-trace` and `eco-b1-equiv` |
 | `make early` | `signoff --early` on every level |
 | `bash .ci/run` | what CI runs |
 

@@ -74,7 +74,7 @@ The table below keeps the cases of the first review.
      - medium
      - The B1 override adds a gate to every grant of a loop closed at zero slack.
      - The A0 loop keeps at least 25 ps of setup slack at the slow corner.
-     - Loop slack in each quad run record in ``runs/``
+     - Loop slack in each quad run record in ``runs/``; the B1 trial on the routed quad kept +246.7 ps (``runs/quad_b1_trial.rst``)
    * - R11
      - high
      - The hub's all-to-all wiring needs about 1,700 vertical wires against about 1,400 tracks.
@@ -89,12 +89,12 @@ The table below keeps the cases of the first review.
      - medium
      - The plan put the top's grid on M8 and M9.
      - The top's grid ends on M7, whose straps are the block's supply pins.
-     - Top power-grid stage; IR analysis not run yet
+     - Top power-grid stage; static IR of every level in its sign-off run, summed by ``make check-ir``
    * - R14
      - low
      - The top's own registers sit about 300 ps ahead of the partitions' leaves.
      - Top registers on a branch padded to the partitions' mean leaf arrival.
-     - Not built yet: clock tree synthesis comes with the first routed pass
+     - Top clock tree stage: top registers at 523.6 ps against the partitions' 530.1 ps mean (``runs/top_route.rst``)
    * - R15
      - low
      - A B1 starvation case was looked for at depths 3 to 6 and not found.

@@ -372,6 +372,22 @@ them. The top's own registers hang on an ungated branch padded to the
 partitions' mean leaf arrival, because near the root they would arrive about
 300 ps early. SRAM clock pins are balanced with the register leaves.
 
+The first routed pass measured the parts below at the slow corner. The hub's
+own tree is deeper than its share, because the hub is 336 um tall and holds
+13,000 flops, and the trunk to ``u_quad0`` is longer than planned. The quads'
+root branches are delayed to match the hub, so the total stays within 595 ps.
+
+.. table:: Clock tree, first routed pass (slow corner)
+
+   =======================================  ==================  ==========
+   Part                                     Insertion           Skew
+   =======================================  ==================  ==========
+   Top: port to partition pin               182 to 331 ps       \-
+   Quad: clock pin to leaves (extracted)    190 to 220 ps       30 ps
+   Hub: clock pin to leaves (extracted)     314 to 381 ps       67 ps
+   Partitions' mean leaf arrival (top)      524 to 539 ps       15 ps
+   =======================================  ==================  ==========
+
 
 Reset Scheme
 ============

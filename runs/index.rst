@@ -23,6 +23,7 @@ dash means the stage did not produce the figure.
    hub, cts       d4c6b40    clock tree            +7.4      0         -13.1      \-          \-     \-          hub_route.rst
    hub, grt       78fe093    global route          -45.9     -628.0    +2.2       0           \-     \-          hub_route.rst
    hub, route     c7981c3    final, GDS            -9.2      -52.5     +7.7       0           0      11,746      hub_route.rst
+   top, route     be27b14    final, GDS            -106.0    -1,288.4  +6.6       144         15     445         top_route.rst
    =============  =========  ====================  ========  ========  =========  ==========  =====  ==========  ======================
 
 Area is the standard-cell area after placement, or sign-off's cell area for

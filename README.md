@@ -24,9 +24,9 @@ The table compares the targets with what has been measured.
 | Grant loop slack, quad, slow | at least 25 ps (B1 reserve) | +246.7 ps | quad final report, c7981c3 |
 | Clock insertion, port to every register and SRAM | at most 595 ps | 535.3 ps slow, 366.0 ps fast | `make clock-tree`, this commit |
 | Clock skew, same | at most 100 ps | 132.6 ps slow, 121.7 ps fast (top registers over-padded) | `make clock-tree`, this commit |
-| Flat timing across the hierarchy | no miss | slow/func setup -57.5 ps, hold -23.2 ps; slow/shift +287.0, +29.7 ps | `make flat-timing`, this commit |
+| Flat timing across the hierarchy | no miss | func: setup -57.5 ps (slow), hold -44.5 ps (fast); shift: setup +287.0 ps, hold +7.7 ps | `make flat-timing`, this commit |
 | Scan shift through every chain | every chain shifts | quad 2 of 2, hub 6 of 6; the top's harness fails to build (scan_in[15] driven inside) | `make scan-shift`, c7981c3 and this commit |
-| Control outputs after reset, four-state | none unknown | none unknown (RTL, synthesis, placed netlists) | `make four-state`, d4c6b40 |
+| Control outputs after reset, four-state | none unknown | none unknown (RTL, synthesis, placed and final netlists) | `make four-state`, `make four-state-netlist`, d4c6b40 and this commit |
 | Utilization at start | quad 48%, hub 52% | 48.0%, 52.1% | floorplan stage, 6a318b0 |
 | Channels between partitions | at most 12 um | 9.972 um hub to quads, 11.916 um between quads | `make check-channels`, this commit |
 | SLVT share | at most 25% | 0.13% of the chip's 172,745 cells (top 1.42%, hub 0.19%, quad 0%) | `make check-slvt`, this commit |

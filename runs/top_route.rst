@@ -120,9 +120,26 @@ misses at the engine valids and at ``scan_in[14]``. The setup misses in
 which the SDC times at half the period in every mode. In both modes the check
 also fails on one partly extracted net (``net2423``, the blocked one).
 
-Not finished at this commit: the top's whole ``signoff`` run, flat timing at
-the fast corner, the four-state run of the final netlists, idle power and the
-IR sum. Its checks that had reported are in ``signoff/pending``.
+At the fast corner flat timing reads hold -44.5 ps in ``func`` and passes in
+``shift`` (+730.5 ps setup, +7.7 ps hold).
+
+``signoff run signoff/xbar_top.toml`` on this database gave SIGNOFF FAIL. Its
+misses are in ``signoff/pending``. Besides those above, the deck found the top
+grid's M6 to M7 via arrays at 34 nm cut spacing against 45 nm:
+
+.. code-block:: text
+
+   fail rule/V6.S.1-2-3: 22930 of 'Min. spacing between V6 : 45nm' at (28.74, 5.40) in xbar_top ...
+   fail shorts: 1 shorts: VDD to VSS to net2423
+
+The grid stage needs ``add_pdn_connect -cut_pitch`` between M6 and M7. The
+top's static drop passes its 1% (VDD 0.555%), and the sum over the levels is
+1.964% for VDD and 1.759% for VSS (``make check-ir``), within 2% but only
+because the top is light: the hub alone reads 1.408%. Idle standard-cell
+power is 1.57% of the workload's (``make check-idle-power``). The own
+script's first reading stopped on the whole runs' power groups, which had
+failed on pending rows that were no longer needed, so the workload figures
+were taken from ``--only power`` runs of the top and the hub made afterwards.
 
 .. image:: xbar_top_final.png
 

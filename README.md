@@ -8,7 +8,7 @@ Atacamite-XBAR is the detector-decoder LLR crossbar of a hard-disk read-channel 
 
 ## Status
 
-This is the first full pass of the A0 design. Every level has scan, a clock tree, a detailed route and a GDS, and `signoff run` has been run on the quad and the hub in both modes (`func` and `shift`, slow, typical and fast corners); the top's run was still going at this commit. The bank quad is signed off (SIGNOFF PASS). The hub and the top are not: their misses stand in `signoff/pending` with their figures and causes. The RTL is frozen (see below). The figures come from the runs named in the table, on the commits named there.
+This is the first full pass of the A0 design. Every level has scan, a clock tree, a detailed route and a GDS, and `signoff run` has been run on the quad and the hub in both modes (`func` and `shift`, slow, typical and fast corners). The bank quad is signed off (SIGNOFF PASS). The hub and the top are not: their misses stand in `signoff/pending` with their figures and causes. The RTL is frozen (see below). The figures come from the runs named in the table, on the commits named there.
 
 The table compares the targets with what has been measured.
 
@@ -20,7 +20,7 @@ The table compares the targets with what has been measured.
 | Coverage, lines and branches | at least 90% at each level | passes at each level | `signoff` group `coverage`, CI, this commit |
 | Quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +103.5 ps, hold +7.8 ps | `runs/quad_route.rst`, c7981c3 |
 | Hub sign-off | SIGNOFF PASS | FAIL: setup -17.9 ps (73 endpoints), slew on 1,811 pins, IR 1.41% | `runs/hub_route.rst`, c7981c3 |
-| Top sign-off | SIGNOFF PASS | not passed: scan_in[15] double-driven, one unroutable net (24 shorts), setup -4.5 ps, clock slew and port skew; run still going at this commit | `runs/top_route.rst`, this commit |
+| Top sign-off | SIGNOFF PASS | FAIL: 22,930 V6 spacing markers in the grid's via arrays, one unroutable net (shorts, LVS), scan_in[15] double-driven, setup -4.5 ps, clock slew, port skew, crossings unlisted | `runs/top_route.rst`, bb11321 |
 | Grant loop slack, quad, slow | at least 25 ps (B1 reserve) | +246.7 ps | quad final report, c7981c3 |
 | Clock insertion, port to every register and SRAM | at most 595 ps | 535.3 ps slow, 366.0 ps fast | `make clock-tree`, this commit |
 | Clock skew, same | at most 100 ps | 132.6 ps slow, 121.7 ps fast (top registers over-padded) | `make clock-tree`, this commit |
@@ -30,8 +30,8 @@ The table compares the targets with what has been measured.
 | Utilization at start | quad 48%, hub 52% | 48.0%, 52.1% | floorplan stage, 6a318b0 |
 | Channels between partitions | at most 12 um | 9.972 um hub to quads, 11.916 um between quads | `make check-channels`, this commit |
 | SLVT share | at most 25% | 0.13% of the chip's 172,745 cells (top 1.42%, hub 0.19%, quad 0%) | `make check-slvt`, this commit |
-| Idle standard-cell power | at most 15% of workload | not measured yet (needs the top's whole sign-off run) | |
-| Static IR drop, summed over levels | at most 2% per rail | not summed yet; quad within its 1%, hub 1.41% (VDD) | `signoff` group `ir`, c7981c3 |
+| Idle standard-cell power | at most 15% of workload | 1.57% (1.15 of 72.99 mW) | `make check-idle-power`, this commit |
+| Static IR drop, summed over levels | at most 2% per rail | 1.964% VDD (top 0.555 + hub 1.408), 1.759% VSS; the hub alone misses its own 1% | `make check-ir`, this commit |
 | B1 ECO, cells added or moved per quad | at most 300 | 26 added, 0 moved, loop slack +246.7 ps | `runs/quad_b1_trial.rst`, c7981c3 |
 | Quad cells | about 20,000 | 22,339 synthesized, 22,490 placed | `runs/quad_route.rst` |
 | Hub cells | about 22,000 (plan 34,000) | 60,923 synthesized, 63,477 placed | `runs/hub_size.rst`, `runs/hub_route.rst` |
@@ -53,7 +53,7 @@ Closed in this state:
 
 Open:
 - Hub: setup at the link inputs, slew on long placement-buffer wires, and static IR drop at the west register files (`signoff/pending`, `runs/hub_route.rst`).
-- Top: one scan enable net from the channel east of the hub to four wake-up flops in the west pin strip has no route round the hub (24 shorts); the timing repair stage broke chain 15 at `scan_in[15]`; the top branch is padded 80 ps late, which gives 132.6 ps of skew and the hold misses of flat timing; the clk_core to clk_reg crossings need their `[[crossing]]` entries (`runs/top_route.rst`).
+- Top: the grid's M6 to M7 via arrays break the V6 spacing rule (22,930 markers; `add_pdn_connect -cut_pitch` is missing); one scan enable net from the channel east of the hub to four wake-up flops in the west pin strip has no route round the hub (24 shorts); the timing repair stage broke chain 15 at `scan_in[15]`; the top branch is padded 80 ps late, which gives 132.6 ps of skew and the hold misses of flat timing; the clk_core to clk_reg crossings need their `[[crossing]]` entries (`runs/top_route.rst`).
 - The plan's split of the clock budget: the hub's own tree is 313 to 381 ps deep (plan 300 ps) and the top's part reaches 331 ps at `u_quad0` (plan 220 ps); the total stands against 595 ps above.
 - The hub is above its planned size (landing buffers), see `doc/design_review.rst`, finding N2.
 - B1: GDS, views and a whole sign-off run of the ECO database; its sign-off configuration.

@@ -17,28 +17,28 @@ The table compares the targets with what has been measured.
 | Slowest stream, all 13 active | at least 90% | 99.5% (RTL bench), 97.8% (model) | `signoff --only bench` (hub level), 298aa6a; `make model`, 9430fd8 |
 | Uncontended read, quad input to output | at most 7 cycles | 5 cycles | `quad_tb +test=latency`, 8aee935 |
 | Grant trace against the model | equal on every run | equal on 20 of 20 runs | `make test`, c17572b |
-| Coverage, lines and branches | at least 90% at each level | passes at each level | `signoff` group `coverage`, CI, this commit |
+| Coverage, lines and branches | at least 90% at each level | passes at each level | `signoff` group `coverage`, CI, be27b14 |
 | Quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +103.5 ps, hold +7.8 ps | `runs/quad_route.rst`, c7981c3 |
 | Hub sign-off | SIGNOFF PASS | FAIL: setup -17.9 ps (73 endpoints), slew on 1,811 pins, IR 1.41% | `runs/hub_route.rst`, c7981c3 |
 | Top sign-off | SIGNOFF PASS | FAIL: 22,930 V6 spacing markers in the grid's via arrays, one unroutable net (shorts, LVS), scan_in[15] double-driven, setup -4.5 ps, clock slew, port skew, crossings unlisted | `runs/top_route.rst`, bb11321 |
 | Grant loop slack, quad, slow | at least 25 ps (B1 reserve) | +246.7 ps | quad final report, c7981c3 |
-| Clock insertion, port to every register and SRAM | at most 595 ps | 535.3 ps slow, 366.0 ps fast | `make clock-tree`, this commit |
-| Clock skew, same | at most 100 ps | 132.6 ps slow, 121.7 ps fast (top registers over-padded) | `make clock-tree`, this commit |
-| Flat timing across the hierarchy | no miss | func: setup -57.5 ps (slow), hold -44.5 ps (fast); shift: setup +287.0 ps, hold +7.7 ps | `make flat-timing`, this commit |
-| Scan shift through every chain | every chain shifts | quad 2 of 2, hub 6 of 6; the top's harness fails to build (scan_in[15] driven inside) | `make scan-shift`, c7981c3 and this commit |
-| Control outputs after reset, four-state | none unknown | none unknown (RTL, synthesis, placed and final netlists) | `make four-state`, `make four-state-netlist`, d4c6b40 and this commit |
+| Clock insertion, port to every register and SRAM | at most 595 ps | 535.3 ps slow, 366.0 ps fast | `make clock-tree`, bb11321 |
+| Clock skew, same | at most 100 ps | 132.6 ps slow, 121.7 ps fast (top registers over-padded) | `make clock-tree`, bb11321 |
+| Flat timing across the hierarchy | no miss | func: setup -57.5 ps (slow), hold -44.5 ps (fast); shift: setup +287.0 ps, hold +7.7 ps | `make flat-timing`, bb11321 and 7b25ae0 |
+| Scan shift through every chain | every chain shifts | quad 2 of 2, hub 6 of 6; the top's harness fails to build (scan_in[15] driven inside) | `make scan-shift`, c7981c3 and bb11321 |
+| Control outputs after reset, four-state | none unknown | none unknown (RTL, synthesis, placed and final netlists) | `make four-state`, `make four-state-netlist`, d4c6b40 and 7b25ae0 |
 | Utilization at start | quad 48%, hub 52% | 48.0%, 52.1% | floorplan stage, 6a318b0 |
-| Channels between partitions | at most 12 um | 9.972 um hub to quads, 11.916 um between quads | `make check-channels`, this commit |
-| SLVT share | at most 25% | 0.13% of the chip's 172,745 cells (top 1.42%, hub 0.19%, quad 0%) | `make check-slvt`, this commit |
-| Idle standard-cell power | at most 15% of workload | 1.57% (1.15 of 72.99 mW) | `make check-idle-power`, this commit |
-| Static IR drop, summed over levels | at most 2% per rail | 1.964% VDD (top 0.555 + hub 1.408), 1.759% VSS; the hub alone misses its own 1% | `make check-ir`, this commit |
+| Channels between partitions | at most 12 um | 9.972 um hub to quads, 11.916 um between quads | `make check-channels`, bb11321 |
+| SLVT share | at most 25% | 0.13% of the chip's 172,745 cells (top 1.42%, hub 0.19%, quad 0%) | `make check-slvt`, bb11321 |
+| Idle standard-cell power | at most 15% of workload | 1.57% (1.15 of 72.99 mW) | `make check-idle-power`, ba03f7f |
+| Static IR drop, summed over levels | at most 2% per rail | 1.964% VDD (top 0.555 + hub 1.408), 1.759% VSS; the hub alone misses its own 1% | `make check-ir`, ba03f7f |
 | B1 ECO, cells added or moved per quad | at most 300 | 26 added, 0 moved, loop slack +246.7 ps | `runs/quad_b1_trial.rst`, c7981c3 |
 | Quad cells | about 20,000 | 22,339 synthesized, 22,490 placed | `runs/quad_route.rst` |
 | Hub cells | about 22,000 (plan 34,000) | 60,923 synthesized, 63,477 placed | `runs/hub_size.rst`, `runs/hub_route.rst` |
 
 ## RTL freeze
 
-The RTL is frozen at the sources of commit f7837f1, the last RTL change, declared with this commit. From here an RTL change needs a reason from a report, a review or a failing test, named in its commit. The B1 revision is an ECO (`eco/b1/`): its RTL change is a patch that make applies to a copy, and A0 stays as it is.
+The RTL is frozen at the sources of commit f7837f1, the last RTL change, declared with commit be27b14. From here an RTL change needs a reason from a report, a review or a failing test, named in its commit. The B1 revision is an ECO (`eco/b1/`): its RTL change is a patch that make applies to a copy, and A0 stays as it is.
 
 ## Closed and open
 

@@ -145,6 +145,7 @@ define back_end_rules
 $(1)_CTS_TCL ?= $(FLOW_ROOT)/clock_tree.tcl
 $(1)_GRT_ADJUSTMENT ?= 0.25
 $(1)_GRT_ARGS       ?=
+$(1)_GRT_CAP_SCALE  ?= 1.0
 
 $$($(1)_BUILD)/cts.sha: FORCE | $$($(1)_BUILD)/6_placed.odb
 	$$(call content_hash,$$($(1)_BUILD)/6_placed.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
@@ -157,11 +158,11 @@ $$($(1)_BUILD)/7_cts.odb: $$($(1)_BUILD)/cts.sha
 $$($(1)_BUILD)/grt.sha: FORCE | $$($(1)_BUILD)/7_cts.odb
 	$$(call content_hash,$$($(1)_BUILD)/7_cts.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
 	    $(FLOW_ROOT)/global_route.tcl $(PROJECT)/constraints/$(2).sdc $$($(1)_VIEW_INPUTS), \
-	    $$(filter-out 0.25,$$($(1)_GRT_ADJUSTMENT)) $$($(1)_GRT_ARGS))
+	    $$(filter-out 0.25,$$($(1)_GRT_ADJUSTMENT)) $$($(1)_GRT_ARGS) $$($(1)_GRT_CAP_SCALE))
 
 $$($(1)_BUILD)/8_grt.odb: $$($(1)_BUILD)/grt.sha
 	STAGE_IN=$$($(1)_BUILD)/7_cts.odb STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports \
-	    GRT_ADJUSTMENT=$$($(1)_GRT_ADJUSTMENT) GRT_ARGS='$$($(1)_GRT_ARGS)' $$($(1)_STAGE) \
+	    GRT_ADJUSTMENT=$$($(1)_GRT_ADJUSTMENT) GRT_ARGS='$$($(1)_GRT_ARGS)' GRT_CAP_SCALE=$$($(1)_GRT_CAP_SCALE) $$($(1)_STAGE) \
 	    $$(OPENROAD) $(FLOW_ROOT)/global_route.tcl > $$($(1)_LOG)/8_grt.log 2>&1
 
 $$($(1)_BUILD)/route.sha: FORCE | $$($(1)_BUILD)/8_grt.odb
@@ -218,6 +219,12 @@ endef
 # gcells of the 336 um hub stayed one track over after 30 extra iterations,
 # and at 0.20 fourteen of the 360 um hub did, in the middle of its height.
 hub_GRT_ADJUSTMENT = 0.18
+
+# The routed hub's extracted wire capacitance read 1.17 times the global
+# route's estimate summed over sampled nets, and 1.24 times over nets above
+# 10 fF; its return inputs lost about 55 ps from global route to extraction.
+# The hub's repairs at global route therefore see 1.2 times the capacitance.
+hub_GRT_CAP_SCALE = 1.2
 
 # Cells marked in the placed pictures: the quad's grant loop, the hub's landing
 quad_MARKED = u_arbiter/ u_age/

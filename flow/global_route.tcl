@@ -18,6 +18,39 @@ global_route -congestion_iterations 30 -verbose {*}$::env(GRT_ARGS) \
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
+# Correlation of the estimate to extraction
+# ----------------------------------------------------------------------------
+
+# The platform's layer capacitances were correlated on other designs. In a
+# level whose congested wires couple more, extraction reads higher, and the
+# repairs below would leave misses for the repair after routing. The level's
+# GRT_CAP_SCALE multiplies every wire capacitance of the estimate from here
+# on (repairs and reports of this stage); 1.0 keeps the platform's values.
+set cap_scale $::env(GRT_CAP_SCALE)
+if {![string is double -strict $cap_scale] || $cap_scale < 1.0 || $cap_scale > 1.5} {
+    error "GRT_CAP_SCALE '$cap_scale' is not a number from 1.0 to 1.5"
+}
+if {$cap_scale != 1.0} {
+    set rc_file [open $::env(SET_RC_TCL)]
+    set scaled 0
+    foreach line [split [read $rc_file] "\n"] {
+        if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} { continue }
+        if {[regexp -- {-capacitance\s+([0-9.Ee+-]+)} $line -> cap]} {
+            set new_cap [format %.6g [expr {$cap * $cap_scale}]]
+            regsub -- {-capacitance\s+[0-9.Ee+-]+} $line "-capacitance $new_cap" line
+            incr scaled
+        }
+        eval $line
+    }
+    close $rc_file
+    if {$scaled == 0} {
+        error "GRT_CAP_SCALE: no capacitance found in $::env(SET_RC_TCL)"
+    }
+    puts "GRT_CAP_SCALE $cap_scale applied to $scaled capacitance values"
+    estimate_parasitics -global_routing
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

@@ -118,12 +118,42 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# A cell swapped in place for another threshold voltage has the same pin
+# shapes, so its wires stay valid. Its nets keep their routes, unless the
+# shapes of any pin differ.
+proc pin_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lappend shapes [list [$mterm getName] [lsort $boxes]]
+    }
+    return [lsort $shapes]
+}
+
 set touched {}
 set changed 0
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         continue
+    }
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] old_master old_location
+        set old_master [[ord::get_db] findMaster $old_master]
+        set new_master [$inst getMaster]
+        if {$old_location eq [$inst getLocation] && $old_master ne "NULL"
+                && [$old_master getWidth] == [$new_master getWidth]
+                && [$old_master getHeight] == [$new_master getHeight]
+                && [pin_shapes $old_master] eq [pin_shapes $new_master]} {
+            incr swapped
+            continue
+        }
     }
     incr changed
     foreach iterm [$inst getITerms] {
@@ -141,6 +171,7 @@ dict for {name net} $touched {
 }
 puts $report "electrical misses before: $drv_count"
 puts $report "router markers before: $marker_count, on [dict size $marked] nets"
+puts $report "cells swapped in place with the same pin shapes, wires kept: $swapped"
 puts $report "cells new, resized or moved: $changed, nets rerouted: [dict size $touched]"
 global_route -end_incremental
 

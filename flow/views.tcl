@@ -14,7 +14,18 @@ set_thread_count 4
 # slow clock-to-output and hides hold misses at the top.
 set corner $::env(VIEW_CORNER)
 if {$corner eq "typical"} {
-    set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+    # A level built on partitions lists their slow views among its
+    # additional libraries; the typical model reads their typical views.
+    set libraries $::env(TC_NLDM_LIB_FILES)
+    foreach library $::env(ADDITIONAL_LIBS) {
+        if {[string match "*_slow.lib" $library]} {
+            set library [string range $library 0 end-9]_typical.lib
+            if {![file exists $library]} {
+                error "views.tcl: no typical view $library"
+            }
+        }
+        lappend libraries $library
+    }
 } else {
     set libraries $::env([string toupper $corner]_LIB_FILES)
 }

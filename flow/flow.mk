@@ -177,14 +177,18 @@ $$($(1)_BUILD)/9_route.odb: $$($(1)_BUILD)/route.sha
 # timing as it is.
 $$($(1)_BUILD)/eco.sha: FORCE | $$($(1)_BUILD)/9_route.odb
 	$$(call content_hash,$$($(1)_BUILD)/9_route.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
-	    $(FLOW_ROOT)/extract.tcl $(FLOW_ROOT)/timing_eco.tcl $(PROJECT)/constraints/$(2).sdc $$($(1)_VIEW_INPUTS))
+	    $(FLOW_ROOT)/extract.tcl $(FLOW_ROOT)/clock_slew.tcl $(FLOW_ROOT)/timing_eco.tcl \
+	    $(PROJECT)/constraints/$(2).sdc $$($(1)_VIEW_INPUTS), $(CLOCK_SLEW_TARGET_PS))
 
 $$($(1)_BUILD)/9_eco.odb: $$($(1)_BUILD)/eco.sha
 	STAGE_IN=$$($(1)_BUILD)/9_route.odb STAGE_OUT=$$($(1)_BUILD)/reports/9_route.spef $$($(1)_STAGE) \
 	    $$(OPENROAD) $(FLOW_ROOT)/extract.tcl > $$($(1)_LOG)/9_extract.log 2>&1
+	STAGE_IN=$$($(1)_BUILD)/9_route.odb ECO_SPEF=$$($(1)_BUILD)/reports/9_route.spef \
+	    CLOCK_SLEW_TARGET_PS=$(CLOCK_SLEW_TARGET_PS) CLOCK_SLEW_FIXES=$$($(1)_BUILD)/reports/9_clock_slew.txt \
+	    $$($(1)_STAGE) $$(OPENROAD) $(FLOW_ROOT)/clock_slew.tcl > $$($(1)_LOG)/9_clock_slew.log 2>&1
 	STAGE_IN=$$($(1)_BUILD)/9_route.odb STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports \
-	    ECO_SPEF=$$($(1)_BUILD)/reports/9_route.spef $$($(1)_STAGE) \
-	    $$(OPENROAD) $(FLOW_ROOT)/timing_eco.tcl > $$($(1)_LOG)/9_eco.log 2>&1
+	    ECO_SPEF=$$($(1)_BUILD)/reports/9_route.spef CLOCK_SLEW_FIXES=$$($(1)_BUILD)/reports/9_clock_slew.txt \
+	    $$($(1)_STAGE) $$(OPENROAD) $(FLOW_ROOT)/timing_eco.tcl > $$($(1)_LOG)/9_eco.log 2>&1
 
 $$($(1)_BUILD)/final.sha: FORCE | $$($(1)_BUILD)/9_eco.odb
 	$$(call content_hash,$$($(1)_BUILD)/9_eco.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
@@ -214,6 +218,10 @@ $(1)-eco:   $$($(1)_BUILD)/9_eco.odb
 $(1)-final: $$($(1)_BUILD)/6_final.odb $$($(1)_BUILD)/6_final.gds $$($(1)_BUILD)/6_final.png
 
 endef
+
+# Sign-off holds clock-pin slew to 60 ps at the typical corner in this kit;
+# the repair after routing sizes clock buffers up to 3 ps inside it.
+CLOCK_SLEW_TARGET_PS = 57
 
 # The hub's wiring along its height fills M3 to 77%. At the stock 0.25 three
 # gcells of the 336 um hub stayed one track over after 30 extra iterations,

@@ -78,7 +78,24 @@ foreach line [split [read $drc_file] "\n"] {
 }
 close $drc_file
 
-if {$drv_count == 0 && $marker_count == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+# Clock buffers sized up for the typical corner's clock-pin slew, from
+# clock_slew.tcl in a session of its own
+set clock_fixes {}
+set fixes_file [open $::env(CLOCK_SLEW_FIXES)]
+foreach line [split [read $fixes_file] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    if {[llength $line] != 2} {
+        error "CLOCK_SLEW_FIXES: unparsed line '$line'"
+    }
+    lappend clock_fixes $line
+}
+close $fixes_file
+
+if {$drv_count == 0 && $marker_count == 0 && [llength $clock_fixes] == 0
+        && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
     puts $report "no repair needed"
     close $report
     write_db $::env(STAGE_OUT)
@@ -94,6 +111,16 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+foreach fix $clock_fixes {
+    lassign $fix name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[ord::get_db] findMaster $master] eq "NULL"} {
+        error "CLOCK_SLEW_FIXES: no instance $name or master $master"
+    }
+    replace_cell $name $master
+}
+puts $report "clock buffers sized up for clock-pin slew: [llength $clock_fixes]"
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -35,6 +35,9 @@ dash means the stage did not produce the figure.
    hub, 1.5 DRT   bb8a71e    detailed route        -128.8    -40,425   +3.0       0           0      \-          hub_route_1p5.rst
    hub, pull      d237ef2    global route          -0.2      -0.2      +11.2      0           \-     11,983      hub_link_outputs.rst
    hub, cap 1.2   a347876    global route          -4.3      -12.9     +2.8       0           \-     \-          hub_grt_cap.rst
+   hub, cap DRT   a347876    detailed route        \-        \-        \-         0           172    \-          hub_route_capscale.rst
+   quad, rebuilt  dc8ff97    final, GDS            +94.0     0         +8.3       0           0      3,638       quad_rebuild.rst
+   quad, slew     84d0375    final, GDS            +94.0     0         +8.3       0           0      3,638       quad_rebuild.rst
    =============  =========  ====================  ========  ========  =========  ==========  =====  ==========  ======================
 
 Area is the standard-cell area after placement, or sign-off's cell area for

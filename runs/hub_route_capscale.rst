@@ -1,0 +1,65 @@
+===========================================================
+Hub detailed route after the scaled global-route repairs
+===========================================================
+
+Run: ``make hub-final`` at commit a347876, from the hub's global route with
+``GRT_CAP_SCALE`` 1.2 (``hub_grt_cap.rst``), detailed route at 12 threads.
+It was stopped by hand after pass 18, at 3 h 29 min, because its markers
+fell too slowly for the route, the repair after routing and sign-off to end
+within the working session. No database was written. Figures are from the
+router's log and from its marker report after pass 15.
+
+Markers after each pass
+-----------------------
+
+.. table:: Router markers by pass, this run and the hub of bb8a71e
+
+   ======  ===========  ===========
+   Pass    this run     bb8a71e
+   ======  ===========  ===========
+   0       80,417       78,004
+   1       33,438       30,468
+   3       8,111        \-
+   10      451          \-
+   16      222          48 (16 and 17)
+   17      206          \-
+   18      172          \-
+   ======  ===========  ===========
+
+Passes 2 to 18 of this run read 33,058, 8,111, 3,611, 2,477, 1,684, 1,311,
+1,020, 715, 451, 333, 276, 255, 230, 222, 206, 251 and 172. From pass 12 on,
+each pass took 7 to 13 minutes, almost all of it in a few workers of one
+region. Peak memory 34.5 GB, as on the earlier route.
+
+Where
+-----
+
+The 222 markers after pass 15 lie between x = 40 and 60 um and y = 165 and
+215 um, 161 of them between y = 180 and 200 um. 249 of their net references
+are nets of ``gen_read[4].u_landing``, 47 are the supply nets. By type: 97
+end-of-line keep-out, 52 metal spacing, 35 shorts, 25 end-of-line spacing,
+8 cut spacing (M2 to M4 mostly). A probe of the global-route database counted
+cell area and pins in 10 um squares there: the landing of read port 4 fills
+60 to 65% of its squares with 2,080 to 2,260 pins per square, while the
+squares from x = 60 um to the east edge stand at 31 to 35%.
+
+Diagnosis
+---------
+
+The route of bb8a71e cleared the same region (48 markers at pass 16, 0 at
+pass 43). This run's global-route repairs added 540 hold buffers and sized
+646 cells (579 of them to another threshold voltage, same footprint). The
+global-route database holds 7,582 hold buffers in all, from the clock-tree
+and global-route stages; 351 stand in the region above, and 2,901 of all
+drive scan inputs. The bb8a71e database was not kept, so the rise in pin
+density there against that run is inferred, not counted. What was measured
+is the local pin density of the landing of read port 4; the global route
+shows no overflow there, because it counts tracks, not pin access.
+
+Next step
+---------
+
+Spread the landing before routing: padding on the landing's cells, or a
+lower density for the landing in global placement, so that its squares
+stand near the hub's mean. Judge it at detailed placement by the same probe
+(cell area and pins per 10 um square) before the next detailed route.

@@ -35,7 +35,7 @@ The outlines of the levels are listed below.
    ===========  ===========================  ==========================================
    Level        Die                          Run, commit
    ===========  ===========================  ==========================================
-   xbar_quad    162.0 x 81.0 um              quad final stage, recorded at 13e3871
+   xbar_quad    162.0 x 81.0 um              quad final stage, recorded at 84d0375
    xbar_hub     77.9 x 360.0 um              hub floorplan stage, 9fa9b81
    xbar_top     to be measured               top floorplan stage on the current hub
    ===========  ===========================  ==========================================
@@ -168,7 +168,7 @@ figures measured so far are listed below.
    * - xbar_quad
      - 1%
      - 0.500% (3.50 mV)
-     - quad sign-off, 13e3871
+     - quad sign-off, 84d0375
    * - xbar_hub
      - 1%
      - to be measured
@@ -187,7 +187,7 @@ west edge. They have since been given M5 straps of their own, at 2.16 um since
 commit 13e3871, and their effect is to be measured.
 
 For the SoC's power budget, the quad draws 27.6 mW in its sign-off run with
-every bank busy (13e3871). On the previous outline the top's sign-off counted
+every bank busy (84d0375). On the previous outline the top's sign-off counted
 200.7 mW for the whole block (ba03f7f), with the hub in the sustained workload
 and each quad at its own run's figure. The macros count at the requirements'
 estimates (2.0 mW a bank, 1.5 mW a register file, 1.0 mW a schedule table), so
@@ -235,8 +235,8 @@ below.
      - to be measured (limits 595 ps, skew 100 ps)
      - previous outline: 535.3 ps slow, 366.0 ps fast, skew 132.6 ps slow, ``make clock-tree``, bb11321
    * - ``clk_core`` pin of the quad to its registers, slow
-     - 203.8 ps min, 214.9 ps mean, 247.1 ps max
-     - quad final stage, 13e3871
+     - 206.6 ps min, 218.5 ps mean, 239.4 ps max
+     - quad final stage, 84d0375
    * - ``clk_core`` pin of the hub to its registers, slow
      - to be measured
      - previous outline: 313.5, 356.3 and 380.8 ps, hub final stage, flow of c7981c3

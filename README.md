@@ -8,7 +8,7 @@ Atacamite-XBAR is the detector-decoder LLR crossbar of a hard-disk read-channel 
 
 ## Status
 
-The A0 design is in its second pass, on an outline reshaped to 1.5:1 (taller quads, a hub spanning their column). The bank quad is signed off on the new outline (SIGNOFF PASS), and so is the B1 quad made from it by the ECO script. The hub of the new outline has been routed clean in detail, but its extracted timing misses at one link output (-128.8 ps, from its placement) and at the return inputs into the landing (-63.0 ps), and the route after its repair did not converge (12,736 markers after 8 passes) and was stopped. A placement step that moves output registers toward their pins now takes the link output to +12.8 ps or better at global route (trial). The top has been run to global route on the new outline with trial views of the hub. The hub and the top are therefore not signed off, and the design is not signed off. Their open items stand in `signoff/pending` with figures and causes. The RTL is frozen (see below). Each figure names its run and commit.
+The A0 design is in its second pass, on an outline reshaped to 1.5:1 (taller quads, a hub spanning their column). The bank quad, rebuilt on this pass's flow, is signed off (SIGNOFF PASS, recorded). The hub is not routed on the current flow: its global route, with output registers placed by their pins and its repairs run on an estimate scaled to extraction, has 0 overflow and -4.3 ps on the scaled estimate, but its detailed route fell only to 172 markers after 19 passes, in the landing of read port 4, and was stopped. The top has been run only to global route, on trial views of the hub. The hub and the top are therefore not signed off, and the design is not signed off. Their open items stand in `signoff/pending` with figures and causes. The RTL is frozen (see below). Each figure names its run and commit.
 
 The table compares the targets with what has been measured.
 
@@ -17,13 +17,13 @@ The table compares the targets with what has been measured.
 | Slowest stream, all 13 active | at least 90% | 99.5% A0 and B1 (RTL bench), 97.8% (model, both) | bench, 298aa6a and ce75400; `make model`, ce75400 |
 | Uncontended read, quad input to output | at most 7 cycles | 5 cycles | `quad_tb +test=latency`, 8aee935 |
 | Grant trace against the model | equal on every run | A0 20 of 20, B1 23 of 23 | `make test`, `make eco-b1-trace`, ce75400 |
-| Quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +94.5 ps, hold +7.70 ps (recorded) | `runs/outline_reshape.rst`, 13e3871 |
+| Quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +99.3 ps, hold +8.61 ps, IR 0.500% (recorded) | `runs/quad_rebuild.rst`, 84d0375 |
 | B1 quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +94.3 ps, hold +7.74 ps, 26 cells added, 0 moved (recorded) | `make eco-b1-signoff`, ce75400 |
-| Hub sign-off | SIGNOFF PASS | not run on the new outline; routed, extracted setup -128.8 ps before the repair after routing; first pass FAIL (setup -17.9 ps, slew, IR 1.41%) | `runs/hub_route_1p5.rst`, d9853c7; `runs/hub_route.rst`, c7981c3 |
+| Hub sign-off | SIGNOFF PASS | not run on the new outline; current flow: global route 0 overflow, -4.3 ps on the scaled estimate (+17.4 ps on the platform's), detailed route stopped at 172 markers; route of bb8a71e extracted -128.8 ps; first pass FAIL (setup -17.9 ps, slew, IR 1.41%) | `runs/hub_grt_cap.rst`, `runs/hub_route_capscale.rst`, a347876; `runs/hub_route_1p5.rst`, d9853c7; `runs/hub_route.rst`, c7981c3 |
 | Top sign-off | SIGNOFF PASS | not run on the new outline; trial at global route: 0 overflow, func setup +3.4 ps, hold +7.0 ps; first pass FAIL | `runs/top_trial_1p5.rst`, b98179e; `runs/top_route.rst`, bb11321 |
 | Outline aspect ratio | near 1.5:1 | 1.47:1 (255.5 x 375.6 um, top floorplan trial); first pass 1.31:1 | `runs/top_trial_1p5.rst`, b98179e |
 | Die area goals | quad 13,260, hub 24,570, top 91,680 um² | quad 13,122; hub 28,025 (over); top about 96,000 (over) | floorplan stages, 13e3871 |
-| Grant loop slack, quad, slow | at least 25 ps (B1 reserve) | +214.2 ps A0, +214.5 ps B1 | quad final report and B1 ECO, 13e3871 and ce75400 |
+| Grant loop slack, quad, slow | at least 25 ps (B1 reserve) | +225.9 ps A0 (rebuilt quad), +214.5 ps B1 (from the quad of 13e3871) | quad final report, 84d0375; B1 ECO, ce75400 |
 | B1 ECO, cells added or moved per quad | at most 300 | 26 added, 0 moved; equivalence with the patched RTL, 5,345 points | `make eco-b1 eco-b1-count eco-b1-equiv`, ce75400 |
 | B1 override wait at depth 4 | bounded | at most 3 cycles in a row (Murphi, 2.76 million states; bench) | `make model`, ce75400 |
 | Hub global route, vertical wiring | no overflow | 0 overflow at a 76.8 um core (37,495 edges after one pass at 71.7 um) | hub global route, bb8a71e |
@@ -36,11 +36,11 @@ The table compares the targets with what has been measured.
 | Channels between partitions | at most 12 um | 9.97 um hub to quads, 11.93 um between quads | top floorplan trial, `runs/top_trial_1p5.rst`, b98179e |
 | SLVT share | at most 25% | first pass 0.13% of 172,745 cells | `make check-slvt`, bb11321 |
 | Idle standard-cell power | at most 15% of workload | first pass 1.57% | `make check-idle-power`, ba03f7f |
-| Static IR drop, summed over levels | at most 2% per rail | quad 0.500%; hub and top not yet on the new outline | quad sign-off, 13e3871 |
+| Static IR drop, summed over levels | at most 2% per rail | quad 0.500%; hub and top not yet on the new outline | quad sign-off, 84d0375 |
 | Quad cells | about 20,000 | 22,339 synthesized, 25,082 placed | quad sign-off, 13e3871 |
 | Hub cells | about 22,000 (plan 34,000) | 60,923 synthesized, 69,712 placed | `runs/hub_size.rst`, hub placement, bb8a71e |
 
-CI (`bash .ci/run`) passed all 21 steps in a fresh clone with an empty HOME at commit a3a4c47 (1,106 s of steps); later commits change records and documents only.
+CI (`bash .ci/run`) passed all 21 steps in a fresh clone with an empty HOME at commit 84d0375 (23 min 23 s wall, beside other runs); later commits change records and documents only.
 
 ## RTL freeze
 
@@ -53,18 +53,18 @@ Closed in this state:
 - Reference models (A0 and B1), RTL and benches of every level; coverage and mutants in CI; the B1 Murphi model at the built depth.
 - The outline derived again at 1.5:1 from the scan-inserted areas; the top's aspect ratio is held in CI.
 - Scan in every level, with the scan ports buffered at the stitch and each chain ending beside its output pin.
-- The bank quad on the new outline: SIGNOFF PASS.
+- The bank quad on the new outline, rebuilt on this pass's flow: SIGNOFF PASS (recorded), with a step that sizes clock buffers for the typical corner's clock-pin slew.
 - The B1 ECO: a script that finds its objects by query, 26 cells on the routed quad, a count of changed cells, equivalence with the patched RTL, scan shift, SIGNOFF PASS of the B1 quad.
 - Hand-off views by `make handoff` for the quads of both revisions; the integration notes.
 - Top flow fixes, run to global route on the first pass's views: V6 cut pitch of the rail stacks, west-strip nets kept off the hub (0 overflow with no allowed congestion), padding to the partitions' extracted latency, the scan pins ordered from the channel, no dummy loads, and the crossing entries (crossings pass on the first pass's layout).
 
 Open:
-- Hub: on the new outline it routed clean in 44 passes, but extracted it misses at `q0_req_valid[5]` (-128.8 ps, its link register placed 150 um from the pin) and at the return inputs into the landing (-63.0 ps on 2,541 endpoints, -7.3 ps at global route), with 191 slew misses in one landing. The repair after routing left 4 endpoints, and its route through the hub's congested middle did not converge (12,736 markers after 8 passes) and was stopped (`runs/hub_route_1p5.rst`). The output register step, new in the flow, took the link outputs to +12.8 ps or better at global route in a trial (`runs/hub_link_outputs.rst`); the hub's own flow has since run with it to global route (0 overflow, setup -0.2 ps, hold +11.2 ps), and the next run resumes there at the detailed route. The loss of the return inputs from global route to extraction (about 55 ps) is not yet addressed. IR, DRC and LVS of the routed hub are not yet measured.
+- Hub: not routed on the current flow. The route of bb8a71e was clean in 44 passes but read -128.8 ps extracted at `q0_req_valid[5]` and -63.0 ps at the return inputs into the landing, and the route after its repair did not converge (`runs/hub_route_1p5.rst`). The flow now moves output registers toward their pins after global placement (`runs/hub_link_outputs.rst`), runs the hub's global-route repairs on an estimate scaled by 1.2 to its extraction (`runs/hub_grt_cap.rst`: 0 overflow, -4.3 ps scaled, +17.4 ps on the platform's values, hold +2.8 ps), and keeps the wires of cells swapped in place for another threshold voltage in the repair after routing. The detailed route on that global route fell from 80,417 to 172 markers in 19 passes, slowly from pass 12 on, almost all in the landing of read port 4 (60 to 65% cell area in its 10 um squares, against 31 to 35% east of it), and was stopped (`runs/hub_route_capscale.rst`). Next: spread that landing before routing and judge it by its pin density at placement. IR, DRC and LVS of the routed hub are not yet measured.
 - Top: a run on the new partitions' views, then sign-off, flat timing, clock budget, scan shift through the top's ports, IR sum and idle power.
 - The die-area goals of the hub and the top (see `signoff/pending`).
 - B1 chip sign-off (needs the new A0 top and hub).
 - Items listed in `signoff/pending`.
-- Weaknesses: the signed-off quad's databases were built before the output register step entered the flow, so `make` rebuilds the quad from global placement (the step moves none of its registers, and the rebuilt quad stands at global route with +95.3 ps); a re-run of the quad's placement had written a database with the same figures but other bytes; the top's typical Liberty view is written with the partitions' slow views; 14 cells in the hub's address generators drive outputs that the hub leaves open.
+- Weaknesses: 14 cells in the hub's address generators drive outputs that the hub leaves open; the B1 quad signed off in `runs/signoff.csv` was made from the quad of 13e3871 until the B1 runs on the rebuilt quad land; the hub holds 7,582 hold buffers, 2,901 of them on scan inputs.
 
 ## Use
 

@@ -56,10 +56,35 @@ density there against that run is inferred, not counted. What was measured
 is the local pin density of the landing of read port 4; the global route
 shows no overflow there, because it counts tracks, not pin access.
 
+Density trial
+-------------
+
+To see whether a lower placement density would spread the landing, the
+hub's tapped floorplan of this run was placed globally twice, at the flow's
+target density of 0.60 and at 0.55 (same script lines as the flow's global
+placement, 4 threads each, in a scratch folder, not committed), and cell
+area and pins were counted in 10 um squares:
+
+.. table:: Hub after global placement, per 10 um square
+
+   =================================  ==========  ==========
+   Figure                             0.60        0.55
+   =================================  ==========  ==========
+   Most pins in a square              2,327       2,332
+   Squares over 2,000 pins            50 of 288   61 of 288
+   Most cell area in a square         56%         58%
+   Square x 40-50, y 180-190 um       56%, 1,961  58%, 2,030
+   =================================  ==========  ==========
+
+A lower target does not lower the peak. The square at x 40-50, y 180-190 um
+holds 56% cell area and 1,961 pins after global placement, and 64% and
+2,171 pins at global route. The rise comes with the repairs after
+placement and at global route (buffers, hold buffers, sizing).
+
 Next step
 ---------
 
-Spread the landing before routing: padding on the landing's cells, or a
-lower density for the landing in global placement, so that its squares
-stand near the hub's mean. Judge it at detailed placement by the same probe
-(cell area and pins per 10 um square) before the next detailed route.
+Keep the repairs from filling the landing's squares: padding of the landing
+during the legalization that follows each repair, or fewer hold buffers on
+its scan inputs (2,901 of the hub's 7,582 hold buffers drive scan inputs).
+Judge it by the same count at global route, before the next detailed route.

@@ -38,6 +38,7 @@ dash means the stage did not produce the figure.
    hub, cap DRT   a347876    detailed route        \-        \-        \-         0           172    \-          hub_route_capscale.rst
    quad, rebuilt  dc8ff97    final, GDS            +94.0     0         +8.3       0           0      3,638       quad_rebuild.rst
    quad, slew     84d0375    final, GDS            +94.0     0         +8.3       0           0      3,638       quad_rebuild.rst
+   quad B1, 2     ad3d894    ECO route             +94.0     0         +8.4       \-          0      3,640       quad_b1.rst
    =============  =========  ====================  ========  ========  =========  ==========  =====  ==========  ======================
 
 Area is the standard-cell area after placement, or sign-off's cell area for

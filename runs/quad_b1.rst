@@ -42,3 +42,29 @@ The checks of the ECO, each with its bad case:
 
 Not done here: the B1 chip, whose top and hub are the frozen A0 ones of the
 new outline, which are not yet routed.
+
+On the rebuilt quad
+-------------------
+
+The same scripts ran again on the quad rebuilt on this pass's flow
+(``quad_rebuild.rst``, 84d0375): ``make eco-b1 eco-b1-count eco-b1-equiv
+eco-b1-scan-shift``, then ``signoff run signoff/xbar_quad_b1.toml -D
+eco_build=build/eco_b1 -D a0_build=build/xbar_quad -j 4 --record``.
+
+.. table:: B1 quad on the rebuilt A0 quad
+
+   ==========================  ====================
+   Figure                      84d0375
+   ==========================  ====================
+   Cells added / moved         26 / 0 (54 nets rerouted, 0 DRC)
+   Setup slack (flow)          +94.0 ps to +94.0 ps
+   Hold slack (flow)           +8.3 ps to +8.4 ps
+   Grant-loop slack            +225.9 ps to +226.2 ps
+   Override path slack         +319.3 ps
+   Scan chains                 2,243, 2,241 (shift: 0 mismatches)
+   Equivalence                 5,345 points proven
+   Sign-off setup / hold       +98.8 / +8.50 ps
+   ==========================  ====================
+
+``signoff run`` gave SIGNOFF PASS (29 passed; antenna, rebuilt, levels,
+faults and record not applicable), recorded in ``runs/signoff.csv``.

@@ -8,7 +8,7 @@ Atacamite-XBAR is the detector-decoder LLR crossbar of a hard-disk read-channel 
 
 ## Status
 
-The A0 design is in its second pass, on an outline reshaped to 1.5:1 (taller quads, a hub spanning their column). The bank quad, rebuilt on this pass's flow, is signed off (SIGNOFF PASS, recorded). The hub is not routed on the current flow: its global route, with output registers placed by their pins and its repairs run on an estimate scaled to extraction, has 0 overflow and -4.3 ps on the scaled estimate, but its detailed route fell only to 172 markers after 19 passes, in the landing of read port 4, and was stopped. The top has been run only to global route, on trial views of the hub. The hub and the top are therefore not signed off, and the design is not signed off. Their open items stand in `signoff/pending` with figures and causes. The RTL is frozen (see below). Each figure names its run and commit.
+The A0 design is in its second pass, on an outline reshaped to 1.5:1 (taller quads, a hub spanning their column). The bank quad, rebuilt on this pass's flow, is signed off (SIGNOFF PASS, recorded), and so is the B1 quad made from it by the ECO script. The hub is not routed on the current flow: its global route, with output registers placed by their pins and its repairs run on an estimate scaled to extraction, has 0 overflow and -4.3 ps on the scaled estimate, but its detailed route fell only to 172 markers after 19 passes, in the landing of read port 4, and was stopped. The top has been run only to global route, on trial views of the hub. The hub and the top are therefore not signed off, and the design is not signed off. Their open items stand in `signoff/pending` with figures and causes. The RTL is frozen (see below). Each figure names its run and commit.
 
 The table compares the targets with what has been measured.
 
@@ -18,19 +18,19 @@ The table compares the targets with what has been measured.
 | Uncontended read, quad input to output | at most 7 cycles | 5 cycles | `quad_tb +test=latency`, 8aee935 |
 | Grant trace against the model | equal on every run | A0 20 of 20, B1 23 of 23 | `make test`, `make eco-b1-trace`, ce75400 |
 | Quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +99.3 ps, hold +8.61 ps, IR 0.500% (recorded) | `runs/quad_rebuild.rst`, 84d0375 |
-| B1 quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +94.3 ps, hold +7.74 ps, 26 cells added, 0 moved (recorded) | `make eco-b1-signoff`, ce75400 |
+| B1 quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +98.8 ps, hold +8.50 ps, 26 cells added, 0 moved (recorded) | `runs/quad_b1.rst`, ad3d894 |
 | Hub sign-off | SIGNOFF PASS | not run on the new outline; current flow: global route 0 overflow, -4.3 ps on the scaled estimate (+17.4 ps on the platform's), detailed route stopped at 172 markers; route of bb8a71e extracted -128.8 ps; first pass FAIL (setup -17.9 ps, slew, IR 1.41%) | `runs/hub_grt_cap.rst`, `runs/hub_route_capscale.rst`, a347876; `runs/hub_route_1p5.rst`, d9853c7; `runs/hub_route.rst`, c7981c3 |
 | Top sign-off | SIGNOFF PASS | not run on the new outline; trial at global route: 0 overflow, func setup +3.4 ps, hold +7.0 ps; first pass FAIL | `runs/top_trial_1p5.rst`, b98179e; `runs/top_route.rst`, bb11321 |
 | Outline aspect ratio | near 1.5:1 | 1.47:1 (255.5 x 375.6 um, top floorplan trial); first pass 1.31:1 | `runs/top_trial_1p5.rst`, b98179e |
 | Die area goals | quad 13,260, hub 24,570, top 91,680 um² | quad 13,122; hub 28,025 (over); top about 96,000 (over) | floorplan stages, 13e3871 |
-| Grant loop slack, quad, slow | at least 25 ps (B1 reserve) | +225.9 ps A0 (rebuilt quad), +214.5 ps B1 (from the quad of 13e3871) | quad final report, 84d0375; B1 ECO, ce75400 |
-| B1 ECO, cells added or moved per quad | at most 300 | 26 added, 0 moved; equivalence with the patched RTL, 5,345 points | `make eco-b1 eco-b1-count eco-b1-equiv`, ce75400 |
+| Grant loop slack, quad, slow | at least 25 ps (B1 reserve) | +225.9 ps A0, +226.2 ps B1 | quad final report and B1 ECO, 84d0375 and ad3d894 |
+| B1 ECO, cells added or moved per quad | at most 300 | 26 added, 0 moved; equivalence with the patched RTL, 5,345 points | `make eco-b1 eco-b1-count eco-b1-equiv`, ad3d894 |
 | B1 override wait at depth 4 | bounded | at most 3 cycles in a row (Murphi, 2.76 million states; bench) | `make model`, ce75400 |
 | Hub global route, vertical wiring | no overflow | 0 overflow at a 76.8 um core (37,495 edges after one pass at 71.7 um) | hub global route, bb8a71e |
 | Clock insertion, port to every register and SRAM | at most 595 ps | first pass 535.3 ps slow | `make clock-tree`, bb11321 |
 | Clock skew, same | at most 100 ps | first pass 132.6 ps slow (top registers over-padded; fixed in the flow, not yet measured) | `make clock-tree`, bb11321 |
 | Flat timing across the hierarchy | no miss | first pass func setup -57.5 ps, hold -44.5 ps | `make flat-timing`, bb11321 and 7b25ae0 |
-| Scan shift through every chain | every chain shifts | quad 2 of 2 (A0 and B1); hub and top not yet on the new outline | `make scan-shift`, `make eco-b1-scan-shift`, ce75400 |
+| Scan shift through every chain | every chain shifts | quad 2 of 2 (A0 and B1); hub and top not yet on the new outline | `make scan-shift`, `make eco-b1-scan-shift`, ad3d894 (B1), ce75400 |
 | Control outputs after reset, four-state | none unknown | none unknown (RTL and the first pass's netlists) | `make four-state`, d4c6b40 and 7b25ae0 |
 | Utilization at start | quad 48%, hub 52% | 48.0%; hub 48.5%, widened to the width that routes | floorplan stages, 13e3871 |
 | Channels between partitions | at most 12 um | 9.97 um hub to quads, 11.93 um between quads | top floorplan trial, `runs/top_trial_1p5.rst`, b98179e |
@@ -64,7 +64,7 @@ Open:
 - The die-area goals of the hub and the top (see `signoff/pending`).
 - B1 chip sign-off (needs the new A0 top and hub).
 - Items listed in `signoff/pending`.
-- Weaknesses: 14 cells in the hub's address generators drive outputs that the hub leaves open; the B1 quad signed off in `runs/signoff.csv` was made from the quad of 13e3871 until the B1 runs on the rebuilt quad land; the hub holds 7,582 hold buffers, 2,901 of them on scan inputs.
+- Weaknesses: 14 cells in the hub's address generators drive outputs that the hub leaves open; the hub holds 7,582 hold buffers, 2,901 of them on scan inputs.
 
 ## Use
 

@@ -81,10 +81,35 @@ holds 56% cell area and 1,961 pins after global placement, and 64% and
 2,171 pins at global route. The rise comes with the repairs after
 placement and at global route (buffers, hold buffers, sizing).
 
+Where the landing fills
+-----------------------
+
+The same count over the square x 40-60, y 180-200 um of each saved stage of
+this run:
+
+.. table:: Hub, square x 40-60, y 180-200 um, by stage
+
+   ====================  ======  =========  ======  =============
+   Stage                 Cells   Cell area  Pins    Hold buffers
+   ====================  ======  =========  ======  =============
+   Global placement      1,038   53.7%      7,533   0
+   Detailed placement    1,194   60.0%      8,129   0
+   Clock tree            1,280   61.8%      8,470   75
+   Global route          1,335   62.8%      8,690   131
+   ====================  ======  =========  ======  =============
+
+The largest step is the repair at detailed placement: its buffers in the
+square rose from 120 to 283. Over the whole hub that repair inserted 5,997
+buffers in 4,620 nets (``repair_design -max_wire_length 60``, 13 slew
+misses), and the setup repair that follows inserted none. Cell area counts
+taps here.
+
 Next step
 ---------
 
-Keep the repairs from filling the landing's squares: padding of the landing
-during the legalization that follows each repair, or fewer hold buffers on
-its scan inputs (2,901 of the hub's 7,582 hold buffers drive scan inputs).
-Judge it by the same count at global route, before the next detailed route.
+Keep the repairs from filling the landing's squares: a wire-length limit
+that suits the hub's 360 um height with long nets on upper layers, instead
+of a buffer every 60 um, and then padding of the landing during the
+legalization that follows each repair, or fewer hold buffers on its scan
+inputs (2,901 of the hub's 7,582 hold buffers drive scan inputs). Judge it
+by the same count at global route, before the next detailed route.

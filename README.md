@@ -30,7 +30,7 @@ The table compares the targets with what has been measured.
 | Clock insertion, port to every register and SRAM | at most 595 ps | first pass 535.3 ps slow | `make clock-tree`, bb11321 |
 | Clock skew, same | at most 100 ps | first pass 132.6 ps slow (top registers over-padded; fixed in the flow, not yet measured) | `make clock-tree`, bb11321 |
 | Flat timing across the hierarchy | no miss | first pass func setup -57.5 ps, hold -44.5 ps | `make flat-timing`, bb11321 and 7b25ae0 |
-| Scan shift through every chain | every chain shifts | quad 2 of 2 (A0 and B1); hub and top not yet on the new outline | `make scan-shift`, `make eco-b1-scan-shift`, ad3d894 (B1), ce75400 |
+| Scan shift through every chain | every chain shifts | quad 2 of 2 (A0 and B1, rebuilt quad); hub and top not yet on the new outline | `make scan-shift LEVEL=xbar_quad`, 84d0375; `make eco-b1-scan-shift`, ad3d894 |
 | Control outputs after reset, four-state | none unknown | none unknown (RTL and the first pass's netlists) | `make four-state`, d4c6b40 and 7b25ae0 |
 | Utilization at start | quad 48%, hub 52% | 48.0%; hub 48.5%, widened to the width that routes | floorplan stages, 13e3871 |
 | Channels between partitions | at most 12 um | 9.97 um hub to quads, 11.93 um between quads | top floorplan trial, `runs/top_trial_1p5.rst`, b98179e |

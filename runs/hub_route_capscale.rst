@@ -104,6 +104,32 @@ buffers in 4,620 nets (``repair_design -max_wire_length 60``, 13 slew
 misses), and the setup repair that follows inserted none. Cell area counts
 taps here.
 
+Wire-length trial
+-----------------
+
+The detailed-placement stage was run again from this run's global-placement
+database with the wire-length limit at 100 um and with none (copies of
+``flow/detail_place.tcl`` changed in that line only, 4 threads each, in a
+scratch folder, not committed). Timing is on the placement estimate.
+
+.. table:: Hub after detailed placement, by wire-length limit
+
+   ===============================  ==========  ==========  ==========
+   Figure                           60 um       100 um      none
+   ===============================  ==========  ==========  ==========
+   Buffers inserted                 5,997       2,252       17
+   Cells                            69,824      66,079      63,844
+   Cell area                        11,983 um²  11,587 um²  11,106 um²
+   Setup WNS                        +44.3 ps    +42.2 ps    +44.5 ps
+   Square x 40-60, y 180-200 um     60.0%       58.4%       53.3%
+   Pins in that square              8,129       7,920       7,473
+   ===============================  ==========  ==========  ==========
+
+The limit costs no setup slack either way at placement. It was set to buffer
+the long M2 and M3 wires whose slew missed after routing on the first pass;
+without it, that slew must be met by the repair at global route, on routed
+layers. Neither variant has been taken further than detailed placement.
+
 Next step
 ---------
 

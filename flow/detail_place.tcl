@@ -10,10 +10,24 @@ set stage [file rootname [file tail $::env(STAGE_OUT)]]
 # Electrical repair
 # ----------------------------------------------------------------------------
 
-# Nets longer than 60 um are buffered here, since the estimate's average
-# layer leaves long M2 and M3 wires with far more slew once routed.
+# Nets longer than the level's PLACE_MAX_WIRE_LENGTH (um, 60 unless the
+# level sets it) are buffered here, since the estimate's average layer leaves
+# long M2 and M3 wires with far more slew once routed. At 0 no net is
+# buffered for its length here, and the repair at global route meets the
+# slew on the routed layers.
+set max_wire 60
+if {[info exists ::env(PLACE_MAX_WIRE_LENGTH)]} {
+    set max_wire $::env(PLACE_MAX_WIRE_LENGTH)
+}
+if {![string is integer -strict $max_wire] || $max_wire < 0} {
+    error "PLACE_MAX_WIRE_LENGTH '$max_wire' is not a whole number of um"
+}
 estimate_parasitics -placement
-repair_design -max_wire_length 60 -verbose
+if {$max_wire > 0} {
+    repair_design -max_wire_length $max_wire -verbose
+} else {
+    repair_design -verbose
+}
 
 # ----------------------------------------------------------------------------
 # Legalization and setup repair

@@ -102,10 +102,11 @@ $$($(1)_BUILD)/5_global_place.odb: $$($(1)_BUILD)/global_place.sha
 
 $$($(1)_BUILD)/detail_place.sha: FORCE | $$($(1)_BUILD)/5_global_place.odb
 	$$(call content_hash,$$($(1)_BUILD)/5_global_place.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
-	    $(FLOW_ROOT)/detail_place.tcl $(PROJECT)/constraints/$(2).sdc)
+	    $(FLOW_ROOT)/detail_place.tcl $(PROJECT)/constraints/$(2).sdc, $$($(1)_PLACE_MAX_WIRE_LENGTH))
 
 $$($(1)_BUILD)/6_placed.odb: $$($(1)_BUILD)/detail_place.sha
-	STAGE_IN=$$($(1)_BUILD)/5_global_place.odb STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports $$($(1)_STAGE) \
+	STAGE_IN=$$($(1)_BUILD)/5_global_place.odb STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports \
+	    PLACE_MAX_WIRE_LENGTH=$$($(1)_PLACE_MAX_WIRE_LENGTH) $$($(1)_STAGE) \
 	    $$(OPENROAD) $(FLOW_ROOT)/detail_place.tcl > $$($(1)_LOG)/6_placed.log 2>&1
 
 $$($(1)_BUILD)/6_placed.png: $$($(1)_BUILD)/6_placed.odb $(FLOW_ROOT)/picture.py
@@ -222,6 +223,15 @@ endef
 # Sign-off holds clock-pin slew to 60 ps at the typical corner in this kit;
 # the repair after routing sizes clock buffers up to 3 ps inside it.
 CLOCK_SLEW_TARGET_PS = 57
+
+# Wire-length limit of the repair at detailed placement, in um (0: none).
+# In the hub, the 60 um limit put 5,997 buffers in, and filled the landing of
+# read port 4 from 53.7% to 60.0% cell area, where the detailed route then
+# stalled. Without it the hub's global route has 0 overflow, 53.9% wire
+# demand (58.0% before) and setup met on the platform's values (+22.6 ps),
+# and its repair buffers 321 nets for slew on the routed layers.
+quad_PLACE_MAX_WIRE_LENGTH ?= 60
+hub_PLACE_MAX_WIRE_LENGTH  ?= 0
 
 # The hub's wiring along its height fills M3 to 77%. At the stock 0.25 three
 # gcells of the 336 um hub stayed one track over after 30 extra iterations,

@@ -128,14 +128,38 @@ scratch folder, not committed). Timing is on the placement estimate.
 The limit costs no setup slack either way at placement. It was set to buffer
 the long M2 and M3 wires whose slew missed after routing on the first pass;
 without it, that slew must be met by the repair at global route, on routed
-layers. Neither variant has been taken further than detailed placement.
+layers.
+
+The variant without a limit was then taken through the flow's unchanged
+clock-tree and global-route scripts (4 threads, ``GRT_CAP_SCALE`` 1.2),
+beside this run's global route:
+
+.. table:: Hub at global route, 60 um limit (this run) and none (trial)
+
+   ===============================  ==============  ==============
+   Figure                           60 um           none
+   ===============================  ==============  ==============
+   Overflow, first route            0               0
+   Wire demand, first route         58.00%          53.94%
+   Slew repair at global route      8 nets, 14 buf  321 nets, 412 buffers
+   Setup, scaled estimate           -4.3 ps         -6.1 ps
+   Setup, platform's values         +17.4 ps        +22.6 ps
+   Hold, stage summary              +2.8 ps         +9.1 ps
+   Hold buffers at global route     540             687
+   Standard-cell area               12,714 um²      11,885 um²
+   Square x 40-60, y 180-200 um     62.8%, 8,690    56.9%, 7,933
+   ===============================  ==============  ==============
+
+The worst path without the limit is a return input into the landing
+(``q0_rtn_valid[5]``), -6.1 ps on the scaled estimate. The hub's flow now
+takes no wire-length limit at detailed placement (``hub_PLACE_MAX_WIRE_LENGTH``
+0 in ``flow/flow.mk``; the quad keeps 60 um). The trial's databases were in a
+scratch folder; the hub's next run makes its own from detailed placement on.
 
 Next step
 ---------
 
-Keep the repairs from filling the landing's squares: a wire-length limit
-that suits the hub's 360 um height with long nets on upper layers, instead
-of a buffer every 60 um, and then padding of the landing during the
-legalization that follows each repair, or fewer hold buffers on its scan
-inputs (2,901 of the hub's 7,582 hold buffers drive scan inputs). Judge it
-by the same count at global route, before the next detailed route.
+Route the hub in detail from the flow without the wire-length limit, and see
+whether the landing clears. If it does not, pad the landing during the
+legalization that follows each repair, or give its scan inputs fewer hold
+buffers (2,901 of the hub's 7,582 hold buffers drive scan inputs).

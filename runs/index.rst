@@ -39,6 +39,7 @@ dash means the stage did not produce the figure.
    quad, rebuilt  dc8ff97    final, GDS            +94.0     0         +8.3       0           0      3,638       quad_rebuild.rst
    quad, slew     84d0375    final, GDS            +94.0     0         +8.3       0           0      3,638       quad_rebuild.rst
    quad B1, 2     ad3d894    ECO route             +94.0     0         +8.4       \-          0      3,640       quad_b1.rst
+   hub, no wl     (variant)  global route          -6.1      -12.8     +9.1       0           \-     \-          hub_route_capscale.rst
    =============  =========  ====================  ========  ========  =========  ==========  =====  ==========  ======================
 
 Area is the standard-cell area after placement, or sign-off's cell area for

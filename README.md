@@ -59,7 +59,7 @@ Closed in this state:
 - Top flow fixes, run to global route on the first pass's views: V6 cut pitch of the rail stacks, west-strip nets kept off the hub (0 overflow with no allowed congestion), padding to the partitions' extracted latency, the scan pins ordered from the channel, no dummy loads, and the crossing entries (crossings pass on the first pass's layout).
 
 Open:
-- Hub: not routed on the current flow. The route of bb8a71e was clean in 44 passes but read -128.8 ps extracted at `q0_req_valid[5]` and -63.0 ps at the return inputs into the landing, and the route after its repair did not converge (`runs/hub_route_1p5.rst`). The flow now moves output registers toward their pins after global placement (`runs/hub_link_outputs.rst`), runs the hub's global-route repairs on an estimate scaled by 1.2 to its extraction (`runs/hub_grt_cap.rst`: 0 overflow, -4.3 ps scaled, +17.4 ps on the platform's values, hold +2.8 ps), and keeps the wires of cells swapped in place for another threshold voltage in the repair after routing. The detailed route on that global route fell from 80,417 to 172 markers in 19 passes, slowly from pass 12 on, almost all in the landing of read port 4 (60 to 65% cell area in its 10 um squares, against 31 to 35% east of it), and was stopped (`runs/hub_route_capscale.rst`). Next: spread that landing before routing and judge it by its pin density at placement. IR, DRC and LVS of the routed hub are not yet measured.
+- Hub: not routed on the current flow. The route of bb8a71e was clean in 44 passes but read -128.8 ps extracted at `q0_req_valid[5]` and -63.0 ps at the return inputs into the landing, and the route after its repair did not converge (`runs/hub_route_1p5.rst`). The flow now moves output registers toward their pins after global placement (`runs/hub_link_outputs.rst`), runs the hub's global-route repairs on an estimate scaled by 1.2 to its extraction (`runs/hub_grt_cap.rst`: 0 overflow, -4.3 ps scaled, +17.4 ps on the platform's values, hold +2.8 ps), and keeps the wires of cells swapped in place for another threshold voltage in the repair after routing. The detailed route on that global route fell from 80,417 to 172 markers in 19 passes, slowly from pass 12 on, almost all in the landing of read port 4 (60 to 65% cell area in its 10 um squares, against 31 to 35% east of it), and was stopped (`runs/hub_route_capscale.rst`). The landing was filled mostly by the repair at detailed placement, which buffered every net over 60 um (5,997 buffers); the hub's flow now sets no such limit, and a trial to global route without it kept 0 overflow, read +22.6 ps on the platform's values (-6.1 ps scaled) and left that landing at 56.9% cell area instead of 62.8%. The hub's next run starts there, from detailed placement, and is not yet routed. IR, DRC and LVS of the routed hub are not yet measured.
 - Top: a run on the new partitions' views, then sign-off, flat timing, clock budget, scan shift through the top's ports, IR sum and idle power.
 - The die-area goals of the hub and the top (see `signoff/pending`).
 - B1 chip sign-off (needs the new A0 top and hub).

@@ -150,7 +150,7 @@ beside this run's global route:
    Square x 40-60, y 180-200 um     62.8%, 8,690    56.9%, 7,933
    ===============================  ==============  ==============
 
-The worst path without the limit is a return input into the landing
+The 100 um variant was also started through the same scripts, and stopped during its setup repair at global route, unfinished; it is not counted. The worst path without the limit is a return input into the landing
 (``q0_rtn_valid[5]``), -6.1 ps on the scaled estimate. The hub's flow now
 takes no wire-length limit at detailed placement (``hub_PLACE_MAX_WIRE_LENGTH``
 0 in ``flow/flow.mk``; the quad keeps 60 um). The trial's databases were in a

@@ -8,7 +8,7 @@ Atacamite-XBAR is the detector-decoder LLR crossbar of a hard-disk read-channel 
 
 ## Status
 
-The A0 design is in its second pass, on an outline reshaped to 1.5:1 (taller quads, a hub spanning their column). The bank quad, rebuilt on this pass's flow, is signed off (SIGNOFF PASS, recorded), and so is the B1 quad made from it by the ECO script. The hub is not routed on the current flow: its global route, with output registers placed by their pins and its repairs run on an estimate scaled to extraction, has 0 overflow and -4.3 ps on the scaled estimate, but its detailed route fell only to 172 markers after 19 passes, in the landing of read port 4, and was stopped. The top has been run only to global route, on trial views of the hub. The hub and the top are therefore not signed off, and the design is not signed off. Their open items stand in `signoff/pending` with figures and causes. The RTL is frozen (see below). Each figure names its run and commit.
+The A0 design is in its second pass, on an outline reshaped to 1.5:1 (taller quads, a hub spanning their column). The bank quad, rebuilt on this pass's flow, is signed off (SIGNOFF PASS, recorded), and so is the B1 quad made from it by the ECO script. The hub is not routed on the current flow: its global route, with output registers placed by their pins and its repairs run on an estimate scaled to extraction, has 0 overflow and -4.3 ps on the scaled estimate, but its detailed route fell only to 172 markers after 19 passes, in the landing of read port 4, and was stopped. That landing had been filled by the placement repair's wire-length buffers, which the hub's flow no longer inserts (trial at global route: 0 overflow, +22.6 ps on the platform's values); the hub's next run starts from detailed placement. The top has been run only to global route, on trial views of the hub. The hub and the top are therefore not signed off, and the design is not signed off. Their open items stand in `signoff/pending` with figures and causes. The RTL is frozen (see below). Each figure names its run and commit.
 
 The table compares the targets with what has been measured.
 
@@ -40,7 +40,7 @@ The table compares the targets with what has been measured.
 | Quad cells | about 20,000 | 22,339 synthesized, 25,082 placed | quad sign-off, 13e3871 |
 | Hub cells | about 22,000 (plan 34,000) | 60,923 synthesized, 69,712 placed | `runs/hub_size.rst`, hub placement, bb8a71e |
 
-CI (`bash .ci/run`) passed all 21 steps in a fresh clone with an empty HOME at commit 84d0375 (23 min 23 s wall, beside other runs); later commits change records and documents only.
+CI (`bash .ci/run`) passed all 21 steps in a fresh clone with an empty HOME at commit 9d9e088 (23 min 31 s wall), the last flow change; later commits change records and documents only.
 
 ## RTL freeze
 

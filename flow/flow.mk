@@ -147,6 +147,7 @@ $(1)_CTS_TCL ?= $(FLOW_ROOT)/clock_tree.tcl
 $(1)_GRT_ADJUSTMENT ?= 0.25
 $(1)_GRT_ARGS       ?=
 $(1)_GRT_CAP_SCALE  ?= 1.0
+$(1)_GRT_MAX_WIRE_LENGTH ?= 0
 
 $$($(1)_BUILD)/cts.sha: FORCE | $$($(1)_BUILD)/6_placed.odb
 	$$(call content_hash,$$($(1)_BUILD)/6_placed.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
@@ -159,11 +160,13 @@ $$($(1)_BUILD)/7_cts.odb: $$($(1)_BUILD)/cts.sha
 $$($(1)_BUILD)/grt.sha: FORCE | $$($(1)_BUILD)/7_cts.odb
 	$$(call content_hash,$$($(1)_BUILD)/7_cts.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
 	    $(FLOW_ROOT)/global_route.tcl $(PROJECT)/constraints/$(2).sdc $$($(1)_VIEW_INPUTS), \
-	    $$(filter-out 0.25,$$($(1)_GRT_ADJUSTMENT)) $$($(1)_GRT_ARGS) $$($(1)_GRT_CAP_SCALE))
+	    $$(filter-out 0.25,$$($(1)_GRT_ADJUSTMENT)) $$($(1)_GRT_ARGS) $$($(1)_GRT_CAP_SCALE) \
+	    $$(filter-out 0,$$($(1)_GRT_MAX_WIRE_LENGTH)))
 
 $$($(1)_BUILD)/8_grt.odb: $$($(1)_BUILD)/grt.sha
 	STAGE_IN=$$($(1)_BUILD)/7_cts.odb STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports \
-	    GRT_ADJUSTMENT=$$($(1)_GRT_ADJUSTMENT) GRT_ARGS='$$($(1)_GRT_ARGS)' GRT_CAP_SCALE=$$($(1)_GRT_CAP_SCALE) $$($(1)_STAGE) \
+	    GRT_ADJUSTMENT=$$($(1)_GRT_ADJUSTMENT) GRT_ARGS='$$($(1)_GRT_ARGS)' GRT_CAP_SCALE=$$($(1)_GRT_CAP_SCALE) \
+	    GRT_MAX_WIRE_LENGTH=$$($(1)_GRT_MAX_WIRE_LENGTH) $$($(1)_STAGE) \
 	    $$(OPENROAD) $(FLOW_ROOT)/global_route.tcl > $$($(1)_LOG)/8_grt.log 2>&1
 
 $$($(1)_BUILD)/route.sha: FORCE | $$($(1)_BUILD)/8_grt.odb
@@ -242,6 +245,13 @@ hub_GRT_ADJUSTMENT = 0.18
 # 10 fF; its return inputs lost about 55 ps from global route to extraction.
 # The hub's repairs at global route therefore see 1.2 times the capacitance.
 hub_GRT_CAP_SCALE = 1.2
+
+# Without a length limit the routed hub kept 5,003 nets over 60 um, which
+# extract at 1.27 to 1.48 times their placement estimate, and the repair
+# after routing left 124 slew misses on one buffer driving 95 um. At global
+# route a 100 um limit buffered 3,272 nets with 0 overflow, and the landing
+# of read port 4 stayed below the cell density at which its route stalled.
+hub_GRT_MAX_WIRE_LENGTH = 100
 
 # Cells marked in the placed pictures: the quad's grant loop, the hub's landing
 quad_MARKED = u_arbiter/ u_age/

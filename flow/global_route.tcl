@@ -54,8 +54,23 @@ if {$cap_scale != 1.0} {
 # Repair
 # ----------------------------------------------------------------------------
 
+# Nets longer than the level's GRT_MAX_WIRE_LENGTH (um, 0 for none) are
+# buffered for their length in the first repair. Long nets extract well
+# above this estimate, and the repair after routing cannot move a driver.
+set max_wire 0
+if {[info exists ::env(GRT_MAX_WIRE_LENGTH)]} {
+    set max_wire $::env(GRT_MAX_WIRE_LENGTH)
+}
+if {![string is integer -strict $max_wire] || $max_wire < 0} {
+    error "GRT_MAX_WIRE_LENGTH '$max_wire' is not a whole number of um"
+}
+
 set_placement_padding -global -left 1 -right 1
-repair_design -verbose
+if {$max_wire > 0} {
+    repair_design -max_wire_length $max_wire -verbose
+} else {
+    repair_design -verbose
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$::env(GRT_ARGS) -congestion_report_file $::env(REPORTS)/8_grt.repair_design.rpt

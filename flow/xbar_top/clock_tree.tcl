@@ -184,7 +184,12 @@ set tree_nets [list clknet_top_branch]
 
 # The strip's branch starts beside the gates like the other, and repeaters
 # at the strip's south end and in the middle of its flops carry it there.
-# The tree is built from the last one.
+# The strip's registers lie along 300 um of a strip a few um wide, where
+# the tree builder made two leaves of 130 um each, with 77.9 ps of clock-pin
+# slew at the typical corner against 60 ps. The tap therefore drives one
+# leaf buffer for each group of registers within 60 um, at the group's
+# middle, and the strip gets no built tree.
+set leaf_span 60000
 if {[llength $strip_registers]} {
     set strip_branch [create_branch west_strip $strip_registers $gate_x [expr {$gate_y + 1080}]]
     lappend branches $strip_branch
@@ -205,7 +210,37 @@ if {[llength $strip_registers]} {
         $repeater setPlacementStatus PLACED
         set net $output
     }
-    lappend tree_nets [$net getName]
+
+    set sorted [lsort -integer -index 1 [lmap iterm $strip_registers {list $iterm [lindex [pin_point $iterm] 1]}]]
+    set groups {}
+    set group {}
+    foreach item $sorted {
+        if {[llength $group] && [lindex $item 1] - [lindex $group 0 1] > $leaf_span} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $item
+    }
+    lappend groups $group
+
+    set leaf 0
+    foreach group $groups {
+        set y [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_west_strip_leaf_$leaf]
+        set output [odb::dbNet_create $block clknet_west_strip_leaf_$leaf]
+        $output setSigType CLOCK
+        foreach item $group {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {int($strip_x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        incr leaf
+    }
+    puts "Clock tree: $leaf leaf buffers in the west strip"
 }
 
 # ----------------------------------------------------------------------------

@@ -45,6 +45,7 @@ dash means the stage did not produce the figure.
    hub, no wl     7684923    final, GDS            -19.9     -113.0    +5.4       0           0      11,947      hub_route_nowl.rst
    hub, estimate  0a39b2b    repair pass 1         -29.2     -713.3    +5.4       \-          \-     \-          hub_route_nowl.rst
    hub, passes    e8823be    final, GDS            -5.2      -17.0     +5.4       \-          0      \-          hub_route_nowl.rst
+   top, hub e88   0a7afad    final, GDS            -22.1     -29.2     +7.9       0           0      457         top_trial_route.rst
    =============  =========  ====================  ========  ========  =========  ==========  =====  ==========  ======================
 
 Area is the standard-cell area after placement, or sign-off's cell area for

@@ -113,11 +113,23 @@ if {$drv_count == 0 && $marker_count == 0 && [llength $clock_fixes] == 0
     exit
 }
 
-# Cells are recorded first, so that only the nets of new, resized or moved
-# cells lose their wires and the rest of the routing stays as it is.
+# Cells are recorded first, so that only the nets of new, resized, moved or
+# reconnected cells lose their wires and the rest of the routing stays as it
+# is. The nets of each cell are recorded too, because a pin swap keeps the
+# cell and its place but exchanges the nets of two inputs, whose wires then
+# end on the wrong pins.
+proc cell_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $nets
+}
+
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [cell_nets $inst]]
 }
 
 remove_fillers
@@ -183,16 +195,37 @@ proc pin_shapes {master} {
 set touched {}
 set changed 0
 set swapped 0
+set reconnected 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    set nets [cell_nets $inst]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] $nets]} {
         continue
     }
     if {[dict exists $before $name]} {
-        lassign [dict get $before $name] old_master old_location
+        lassign [dict get $before $name] old_master old_location old_nets
+
+        # Same cell in the same place on other nets (a pin swap, or a load
+        # moved behind a new buffer): the nets that changed at its pins
+        if {$old_master eq [[$inst getMaster] getName] && $old_location eq [$inst getLocation]} {
+            foreach old_net $old_nets new_net $nets {
+                if {$old_net eq $new_net} {
+                    continue
+                }
+                foreach net_name [list $old_net $new_net] {
+                    set net [$block findNet $net_name]
+                    if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} {
+                        dict set touched $net_name $net
+                    }
+                }
+            }
+            incr reconnected
+            continue
+        }
+
         set old_master [[ord::get_db] findMaster $old_master]
         set new_master [$inst getMaster]
-        if {$old_location eq [$inst getLocation] && $old_master ne "NULL"
+        if {$old_location eq [$inst getLocation] && $old_nets eq $nets && $old_master ne "NULL"
                 && [$old_master getWidth] == [$new_master getWidth]
                 && [$old_master getHeight] == [$new_master getHeight]
                 && [pin_shapes $old_master] eq [pin_shapes $new_master]} {
@@ -217,6 +250,7 @@ dict for {name net} $touched {
 puts $report "electrical misses before: $drv_count"
 puts $report "router markers before: $marker_count, on [dict size $marked] nets"
 puts $report "cells swapped in place with the same pin shapes, wires kept: $swapped"
+puts $report "cells reconnected in place (pin swaps, loads of new buffers): $reconnected"
 puts $report "cells new, resized or moved: $changed, nets rerouted: [dict size $touched]"
 global_route -end_incremental
 

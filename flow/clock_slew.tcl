@@ -89,6 +89,7 @@ dict for {name net} $over {
         continue
     }
     set chosen {}
+    set after $before
     foreach size [lrange $sizes [expr {[lsearch $sizes $base] + 1}] end] {
         replace_cell $instance ${size}_$vt
         set after [worst_sink_ps $net]

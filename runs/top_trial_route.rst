@@ -78,8 +78,8 @@ The strip's 17 registers (wake-up samples, reset and one configuration flop)
 lie along 294 um of the strip, between y = 17 and 311 um. The tree builder,
 given the strip's tap, made two leaves, each driving 7 to 10 registers over
 about 130 um. At their far ends the extraction read 77.9 ps at the typical
-corner. The repair's clock-slew step had already taken both leaf buffers to
-their largest size.
+corner. The repair's clock-slew step tried the largest tree buffer on both
+leaves, which stayed over (76.9 ps on that step's extraction).
 
 The fix (commit 3dcfec4) builds the strip's leaves in the tree script: the
 registers are grouped along the strip with at most 60 um in a group, and

@@ -167,14 +167,14 @@ four threads, and the generated C by ``cc -O2 -mcx16``. Fields that hold no
 request are undefined, so that idle entries do not multiply the states. The
 results below are from ``model/run_models.sh`` on a shared machine.
 
-================  ==========================================  ===========  ======  ========
-Model             Size                                        States       Time    Result
-================  ==========================================  ===========  ======  ========
-``credit_link``   read and write stream, 2 quads, Q = 1, K=2  9,611,760    134 s   no error
-``quad_pipe``     read, write and ingest, 2 banks, Q = 3      4,748,888    162 s   no error
-``quad_pipe_b1``  B1, ingest and 2 others, 1 bank exact, Q = 4  2,762,116  155 s   no error
-``quad_pipe_b1``  B1 at Q = 6 (case that must fail)           51,109       3 s     starvation found
-================  ==========================================  ===========  ======  ========
+================  ============================================  =========  =====  ================
+Model             Size                                          States     Time   Result
+================  ============================================  =========  =====  ================
+``credit_link``   read and write stream, 2 quads, Q = 1, K=2    9,611,760  134 s  no error
+``quad_pipe``     read, write and ingest, 2 banks, Q = 3        4,748,888  162 s  no error
+``quad_pipe_b1``  B1, ingest and 2 others, 1 bank exact, Q = 4  2,762,116  155 s  no error
+``quad_pipe_b1``  B1 at Q = 6 (case that must fail)             51,109     3 s    starvation found
+================  ============================================  =========  =====  ================
 
 ``model/murphi/quad_pipe_b1.m`` checks the B1 override at the built depth of
 four: the ingest with its full credit loop, two other requesters, one bank

@@ -107,6 +107,5 @@ The scan shift simulation passed on all six chains of the final netlist
 (2,176 or 2,177 flops, 0 mismatches). Not run on the hub alone: flat timing,
 which covers it inside the top.
 
-.. image:: xbar_hub_final.png
-
-The picture shows the routed hub, landing buffers in red.
+The picture of this run's routed hub was replaced by that of the latest
+routed hub (``xbar_hub_final.png``, record ``hub_route_grtwl.rst``).

@@ -158,19 +158,19 @@ with the first repair of ``flow/global_route.tcl`` given ``-max_wire_length
 
 .. table:: Hub at global route, without and with a 100 um limit there
 
-   ===============================  ==============  ==============
-   Figure                           none (run)      100 um (trial)
-   ===============================  ==============  ==============
-   Buffers of the first repair      476 in 379 nets 3,429 in 3,272
-   Setup, scaled estimate           -14.1 ps        +3.3 ps
-   TNS, scaled estimate             -346.2 ps       0
-   Hold, stage summary              +3.4 ps         +12.0 ps
-   Electrical misses at the end     \-              0
-   Overflow after the repairs       0               0
-   Standard-cell area (with taps)   14,700 um²      15,537 um²
-   Square x 40-60, y 180-200 um     56.3%, 7,869    61.2%, 8,090
-   Time                             1,185 s         1,578 s
-   ===============================  ==============  ==============
+   ==============================  ===============  ==============
+   Figure                          none (run)       100 um (trial)
+   ==============================  ===============  ==============
+   Buffers of the first repair     476 in 379 nets  3,429 in 3,272
+   Setup, scaled estimate          -14.1 ps         +3.3 ps
+   TNS, scaled estimate            -346.2 ps        0
+   Hold, stage summary             +3.4 ps          +12.0 ps
+   Electrical misses at the end    \-               0
+   Overflow after the repairs      0                0
+   Standard-cell area (with taps)  14,700 um²       15,537 um²
+   Square x 40-60, y 180-200 um    56.3%, 7,869     61.2%, 8,090
+   Time                            1,185 s          1,578 s
+   ==============================  ===============  ==============
 
 The limit buys the setup and slew margin on the estimate, at 5 points more
 cell area in the landing square. The route with the 60 um limit at
@@ -213,4 +213,5 @@ pass), flow reports ``6_final.setup.rpt`` (slow) and ``6_final.hold.rpt``
 The setup path runs from the port at (77.7, 302.6) um down the hub to the
 landing of read port 6 at y = 80 to 105 um, about 235 um; its capture flop
 is clocked 28.5 ps before the port budget's reference. The routed picture is
-``runs/xbar_hub_final.png`` (this run's final database).
+``runs/xbar_hub_final.png``, which now shows the final database of the
+run in ``hub_route_grtwl.rst``.

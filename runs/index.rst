@@ -46,6 +46,8 @@ dash means the stage did not produce the figure.
    hub, estimate  0a39b2b    repair pass 1         -29.2     -713.3    +5.4       \-          \-     \-          hub_route_nowl.rst
    hub, passes    e8823be    final, GDS            -5.2      -17.0     +5.4       \-          0      \-          hub_route_nowl.rst
    top, hub e88   0a7afad    final, GDS            -22.1     -29.2     +7.9       0           0      457         top_trial_route.rst
+   hub, grt wl    0a7afad    repair pass 3         -70.2     \-        +7.6       0           0      \-          hub_route_grtwl.rst
+   hub, swap fix  3619328    final, GDS            +5.3      0         +6.5       0           0      12,773      hub_route_grtwl.rst
    =============  =========  ====================  ========  ========  =========  ==========  =====  ==========  ======================
 
 Area is the standard-cell area after placement, or sign-off's cell area for

@@ -17,17 +17,17 @@ RTL names::
 
 .. table:: A0 and B1 quad (slow setup, fast hold)
 
-   ==========================  ============  ============
-   Figure                      A0            B1
-   ==========================  ============  ============
-   Cells added / moved         \-            26 / 0
-   Nets rerouted               \-            54, 0 DRC
-   Setup slack (flow)          +88.7 ps      +88.5 ps
-   Grant-loop slack            +214.2 ps     +214.5 ps
-   Override path slack         \-            +326.4 ps
-   Scan chains                 2,242, 2,241  2,243, 2,241
-   Sign-off setup / hold       +94.5 / +7.70 ps  +94.3 / +7.74 ps
-   ==========================  ============  ============
+   =====================  ================  ================
+   Figure                 A0                B1
+   =====================  ================  ================
+   Cells added / moved    \-                26 / 0
+   Nets rerouted          \-                54, 0 DRC
+   Setup slack (flow)     +88.7 ps          +88.5 ps
+   Grant-loop slack       +214.2 ps         +214.5 ps
+   Override path slack    \-                +326.4 ps
+   Scan chains            2,242, 2,241      2,243, 2,241
+   Sign-off setup / hold  +94.5 / +7.70 ps  +94.3 / +7.74 ps
+   =====================  ================  ================
 
 The checks of the ECO, each with its bad case:
 

@@ -184,12 +184,7 @@ set tree_nets [list clknet_top_branch]
 
 # The strip's branch starts beside the gates like the other, and repeaters
 # at the strip's south end and in the middle of its flops carry it there.
-# The strip's registers lie along 300 um of a strip a few um wide, where
-# the tree builder made two leaves of 130 um each, with 77.9 ps of clock-pin
-# slew at the typical corner against 60 ps. The tap therefore drives one
-# leaf buffer for each group of registers within 60 um, at the group's
-# middle, and the strip gets no built tree.
-set leaf_span 60000
+# The tree is built from the last one.
 if {[llength $strip_registers]} {
     set strip_branch [create_branch west_strip $strip_registers $gate_x [expr {$gate_y + 1080}]]
     lappend branches $strip_branch
@@ -210,37 +205,7 @@ if {[llength $strip_registers]} {
         $repeater setPlacementStatus PLACED
         set net $output
     }
-
-    set sorted [lsort -integer -index 1 [lmap iterm $strip_registers {list $iterm [lindex [pin_point $iterm] 1]}]]
-    set groups {}
-    set group {}
-    foreach item $sorted {
-        if {[llength $group] && [lindex $item 1] - [lindex $group 0 1] > $leaf_span} {
-            lappend groups $group
-            set group {}
-        }
-        lappend group $item
-    }
-    lappend groups $group
-
-    set leaf 0
-    foreach group $groups {
-        set y [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2}]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_west_strip_leaf_$leaf]
-        set output [odb::dbNet_create $block clknet_west_strip_leaf_$leaf]
-        $output setSigType CLOCK
-        foreach item $group {
-            set iterm [lindex $item 0]
-            $iterm disconnect
-            $iterm connect $output
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation [expr {int($strip_x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
-        incr leaf
-    }
-    puts "Clock tree: $leaf leaf buffers in the west strip"
+    lappend tree_nets [$net getName]
 }
 
 # ----------------------------------------------------------------------------
@@ -256,6 +221,63 @@ clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable
+
+# ----------------------------------------------------------------------------
+# Strip leaves
+# ----------------------------------------------------------------------------
+
+# The strip's registers lie along 300 um of a strip a few um wide, and the
+# tree builder gives it leaves of about 130 um, with 77.9 ps of clock-pin
+# slew at the typical corner against 60 ps. Leaves driven from the tap
+# itself, one level short of the built tree, arrived 60 ps early once
+# extracted. So the built tree stays, and a leaf longer than 60 um gets a
+# copy of its buffer, on the same input net, for each further group of
+# registers within 60 um.
+set leaf_span 60000
+set copies 0
+set leaf_nets {}
+foreach iterm $strip_registers {
+    dict set leaf_nets [[$iterm getNet] getName] [$iterm getNet]
+}
+dict for {name net} $leaf_nets {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lappend sinks [list $iterm [lindex [pin_point $iterm] 1]]
+        }
+    }
+    set groups {}
+    set group {}
+    foreach item [lsort -integer -index 1 $sinks] {
+        if {[llength $group] && [lindex $item 1] - [lindex $group 0 1] > $leaf_span} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $item
+    }
+    lappend groups $group
+
+    foreach group [lrange $groups 1 end] {
+        set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_copy$copies]
+        set output [odb::dbNet_create $block ${name}_copy$copies]
+        $output setSigType CLOCK
+        foreach item $group {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $output
+        set y [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2}]
+        $copy setLocation [expr {int($strip_x)}] [expr {int($y)}]
+        $copy setPlacementStatus PLACED
+        incr copies
+    }
+}
+puts "Clock tree: $copies copies of strip leaf buffers"
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

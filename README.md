@@ -8,7 +8,7 @@ Atacamite-XBAR is the detector-decoder LLR crossbar of a hard-disk read-channel 
 
 ## Status
 
-The A0 design is in its second pass, on an outline reshaped to 1.5:1 (taller quads, a hub spanning their column). The bank quad, rerun on this pass's flow, is signed off (SIGNOFF PASS, recorded), and so is the B1 quad made from it by the ECO script. The hub is routed on the current flow for the first time: without the placement wire-length limit its detailed route ends with 0 markers in 54 minutes, and its sign-off passes DRC, LVS, equivalence, clocks and IR (0.533% VDD, 0.565% VSS), but fails setup (-22.7 ps at the return inputs into the landing of read port 6) and data slew (288 pins over 320 ps). The cause is long nets: without the limit the hub keeps 5,003 nets over 60 um, which extract at 1.27 to 1.48 times the placement estimate, and the repair after routing timed its own new buffers on stale parasitics. The repair now runs in passes on fresh extraction; the long nets are to be buffered at global route in the hub's next run. The top has been run only to global route, on trial views of the hub. The hub and the top are therefore not signed off, and the design is not signed off. Their open items stand in `signoff/pending` with figures and causes. The RTL is frozen (see below). Each figure names its run and commit.
+The A0 design is in its second pass, on an outline reshaped to 1.5:1 (taller quads, a hub spanning their column). The bank quad, rerun on this pass's flow, is signed off (SIGNOFF PASS, recorded), and so is the B1 quad made from it by the ECO script. The hub was routed again with its long nets buffered at global route and with the repair after routing fixed (it had left the nets of pin-swapped cells on stale wires). At sign-off it meets setup (+3.69 ps) and hold (+6.64 ps) and passes DRC, LVS, equivalence, clocks and IR, but it misses data slew at 25 pins of one select net in the landing of read port 6 (350.9 ps against 320 ps), and the die-area goal, which is a listed misstatement. The top was routed on that hub's views with 0 overflow and 0 router markers, and flat timing, the clock budget and scan shift through all 16 chains pass on the routed design. Its sign-off run was stopped by the machine's memory limit before DRC and LVS ended, and it had failed port skew at the west strip (66.6 ps against 58.8 ps). A fix of the strip's clock is committed and was checked on a scratch route only. The hub and the top are therefore not signed off, and the design is not signed off. Their open items stand in `signoff/pending` with figures and causes. The RTL is frozen (see below). Each figure names its run and commit.
 
 The table compares the targets with what has been measured.
 
@@ -19,28 +19,28 @@ The table compares the targets with what has been measured.
 | Grant trace against the model | equal on every run | A0 20 of 20, B1 23 of 23 | `make test`, `make eco-b1-trace`, ce75400 |
 | Quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +94.5 ps, hold +7.70 ps, IR 0.500%, clock skew 40.2 ps (recorded) | `runs/quad_rebuild.rst`, rerun at 9d9e088, recorded in 1c5068e |
 | B1 quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +94.3 ps, hold +7.74 ps, 26 cells added, 0 moved (recorded) | `runs/quad_b1.rst`, fefedc6 |
-| Hub sign-off | SIGNOFF PASS | FAIL: setup -22.7 ps (29 endpoints), slew 288 pins over 320 ps, die-area goal; passed DRC, LVS, equivalence, clocks (port skew 31.7 ps), IR 0.565%, hold +6.30 ps | `runs/hub_route_nowl.rst`, flow of 7684923 |
-| Top sign-off | SIGNOFF PASS | not run on the new outline; trial at global route: 0 overflow, func setup +3.4 ps, hold +7.0 ps; first pass FAIL | `runs/top_trial_1p5.rst`, b98179e; `runs/top_route.rst`, bb11321 |
-| Outline aspect ratio | near 1.5:1 | 1.47:1 (255.5 x 375.6 um, top floorplan trial); first pass 1.31:1 | `runs/top_trial_1p5.rst`, b98179e |
-| Die area goals | quad 13,260, hub 24,570, top 91,680 um² | quad 13,122; hub 28,025 (over); top about 96,000 (over) | floorplan stages, 13e3871 |
+| Hub sign-off | SIGNOFF PASS | not passed: setup +3.69 ps, hold +6.64 ps, DRC, LVS, equivalence, clocks (port skew 17.9 ps) and IR pass; data slew over 320 ps at 25 pins of one landing net (worst 350.9 ps); die-area goal (listed) | `runs/hub_route_grtwl.rst`, 3619328 |
+| Top sign-off | SIGNOFF PASS | not complete: the run was stopped for memory before DRC and LVS ended; 23 checks passed, clocks failed on port skew (66.6 ps against 58.8 ps, west strip) | `runs/top_route_1p5.rst`, 9c430b2 |
+| Outline aspect ratio | near 1.5:1 | 1.47:1 (255.5 x 375.6 um, routed top); first pass 1.31:1 | `runs/top_route_1p5.rst`, 9c430b2 |
+| Die area goals | quad 13,260, hub 24,570, top 91,680 um² | quad 13,122; hub 28,032 (over); top about 96,000 (over) | floorplan stages, 13e3871; hub sign-off, 3619328 |
 | Grant loop slack, quad, slow | at least 25 ps (B1 reserve) | +214.2 ps A0, +214.5 ps B1 | quad final report and B1 ECO, quad rerun at 9d9e088 and fefedc6 |
 | B1 ECO, cells added or moved per quad | at most 300 | 26 added, 0 moved; equivalence with the patched RTL, 5,345 points | `make eco-b1 eco-b1-count eco-b1-equiv`, fefedc6 |
 | B1 override wait at depth 4 | bounded | at most 3 cycles in a row (Murphi, 2.76 million states; bench) | `make model`, ce75400 |
 | Hub global route, vertical wiring | no overflow | 0 overflow at a 76.8 um core (37,495 edges after one pass at 71.7 um) | hub global route, bb8a71e |
-| Clock insertion, port to every register and SRAM | at most 595 ps | first pass 535.3 ps slow | `make clock-tree`, bb11321 |
-| Clock skew, same | at most 100 ps | first pass 132.6 ps slow (top registers over-padded; fixed in the flow, not yet measured) | `make clock-tree`, bb11321 |
-| Flat timing across the hierarchy | no miss | first pass func setup -57.5 ps, hold -44.5 ps | `make flat-timing`, bb11321 and 7b25ae0 |
-| Scan shift through every chain | every chain shifts | quad 2 of 2 (A0 and B1, quad rerun); hub and top not yet on the new outline | `make scan-shift LEVEL=xbar_quad`, 1c5068e; `make eco-b1-scan-shift`, fefedc6 |
-| Control outputs after reset, four-state | none unknown | none unknown (RTL and the first pass's netlists) | `make four-state`, d4c6b40 and 7b25ae0 |
+| Clock insertion, port to every register and SRAM | at most 595 ps | 488.3 ps slow, 315.7 ps fast | `make clock-tree` on the routed top, 9c430b2 |
+| Clock skew, same | at most 100 ps | 85.3 ps slow, 70.5 ps fast | `make clock-tree` on the routed top, 9c430b2 |
+| Flat timing across the hierarchy | no miss | none: func setup +20.0 ps and hold +30.0 ps slow, hold +7.6 ps fast; shift hold +2.1 ps fast | `make flat-timing` on the routed top, 9c430b2 |
+| Scan shift through every chain | every chain shifts | quad 2 of 2 (A0 and B1), hub 6 of 6, top 16 of 16 through its ports | `make scan-shift`, 1c5068e, fefedc6 and 9c430b2 |
+| Control outputs after reset, four-state | none unknown | none unknown (RTL; final netlists of the routed levels) | `make four-state`, d4c6b40; `make four-state-netlist`, 9c430b2 |
 | Utilization at start | quad 48%, hub 52% | 48.0%; hub 48.5%, widened to the width that routes | floorplan stages, 13e3871 |
-| Channels between partitions | at most 12 um | 9.97 um hub to quads, 11.93 um between quads | top floorplan trial, `runs/top_trial_1p5.rst`, b98179e |
-| SLVT share | at most 25% | first pass 0.13% of 172,745 cells | `make check-slvt`, bb11321 |
-| Idle standard-cell power | at most 15% of workload | first pass 1.57% | `make check-idle-power`, ba03f7f |
-| Static IR drop, summed over levels | at most 2% per rail | quad 0.500%; hub 0.565% (its sign-off, which fails on setup and slew); top not yet on the new outline | quad sign-off, 1c5068e; `runs/hub_route_nowl.rst` |
+| Channels between partitions | at most 12 um | 9.97 um hub to quads, 11.93 um between quads | `make check-channels` on the routed top, 9c430b2 |
+| SLVT share | at most 25% | 0.67% of 179,238 cells | `make check-slvt` on the routed levels, 9c430b2 |
+| Idle standard-cell power | at most 15% of workload | first pass 1.57%; not run on the new outline (it reads the top's whole sign-off run) | `make check-idle-power`, ba03f7f |
+| Static IR drop, summed over levels | at most 2% per rail | not summed (the top's sign-off run was stopped); quad 0.500%, hub 0.533% VDD and 0.576% VSS, top 0.67% VDD and 0.44% VSS (its IR tool logs) | quad sign-off, 1c5068e; hub sign-off, 3619328; `runs/top_route_1p5.rst` |
 | Quad cells | about 20,000 | 22,339 synthesized, 25,082 placed | quad sign-off, 13e3871 |
-| Hub cells | about 22,000 (plan 34,000) | 60,923 synthesized, 69,712 placed | `runs/hub_size.rst`, hub placement, bb8a71e |
+| Hub cells | about 22,000 (plan 34,000) | 60,913 synthesized, 74,942 placed and routed | hub sign-off, 3619328 |
 
-CI (`bash .ci/run`) passed all 21 steps in a fresh clone with an empty HOME at commit e8823be (18 min 51 s wall), the last flow change; later commits change records and documents only.
+CI (`bash .ci/run`) passed all 21 steps in a fresh clone with an empty HOME at commit 459255f (20 min 21 s wall). Later commits change the top's clock-tree script, which CI does not run, and records.
 
 ## RTL freeze
 
@@ -56,15 +56,18 @@ Closed in this state:
 - The bank quad on the new outline, rebuilt on this pass's flow: SIGNOFF PASS (recorded), with a step that sizes clock buffers for the typical corner's clock-pin slew.
 - The B1 ECO: a script that finds its objects by query, 26 cells on the routed quad, a count of changed cells, equivalence with the patched RTL, scan shift, SIGNOFF PASS of the B1 quad.
 - Hand-off views by `make handoff` for the quads of both revisions; the integration notes.
-- Top flow fixes, run to global route on the first pass's views: V6 cut pitch of the rail stacks, west-strip nets kept off the hub (0 overflow with no allowed congestion), padding to the partitions' extracted latency, the scan pins ordered from the channel, no dummy loads, and the crossing entries (crossings pass on the first pass's layout).
+- Top flow fixes from the first pass, now seen on the routed top: west-strip nets kept off the hub (0 overflow, 0 shorts), padding to the partitions' extracted latency, the scan pins ordered from the channel, no dummy loads, and the crossing entries (crossings pass).
+- Across the routed hierarchy (top of 9c430b2 with the hub of 3619328): flat timing in both modes at both corners, insertion and skew within the clock budget, scan shift through all 16 chains from the top's ports, four-state after reset on the final netlists, SLVT share and channel widths.
+- The repair after routing: passes on fresh extraction, with the nets of pin-swapped cells rerouted, so that a pass that only sizes and swaps reads on extraction what it ended at (hub: +4.7 ps against +5.1 ps).
 
 Open:
-- Hub: routed on the current flow (`runs/hub_route_nowl.rst`). Without the placement wire-length limit the landing of read port 4 routes: 0 markers after 9 passes and 54 minutes, where the route with the 60 um limit stood at 172 markers after 19 passes (`runs/hub_route_capscale.rst`). Its sign-off fails on setup (-22.7 ps at `q0_rtn_valid[6]` into the landing of read port 6, 29 endpoints) and data slew (288 pins over 320 ps, worst 619 ps on a 95 um net that a buffer of the repair after routing drives), and on the die-area goal; DRC, LVS, equivalence, clocks, IR and the rest pass. Two causes were measured: the repair after routing timed the nets that it changed on stale parasitics (it now runs in up to three passes on fresh extraction: -23.9, -19.9 and -14.3 ps before passes 1 to 3, and -5.2 ps with 124 slew misses after them on the flow's extraction, not yet signed off), and the 5,003 nets over 60 um extract at 1.27 to 1.48 times the placement estimate, so the estimates of every stage before extraction fall short on them (a placement estimate for the repair's new nets made it worse and was taken out). Next: buffer long nets at global route, then route the hub again.
-- Top: a run on the new partitions' views, then sign-off, flat timing, clock budget, scan shift through the top's ports, IR sum and idle power.
+- Hub (`runs/hub_route_grtwl.rst`): data slew at 25 pins of one select net in the landing of read port 6 (350.9 ps against 320 ps). The net's routed wire sets it, so no driver size meets the limit (324.7 ps with BUFx16f). Next: let the repair after routing split such a net between its driver and a copy placed among the far loads. Setup (+3.69 ps) and hold (+6.64 ps) meet at sign-off.
+- Top (`runs/top_route_1p5.rst`): a whole sign-off run, which needs the machine to itself (the stopped run held 22 GB). Port skew at the west strip (66.6 ps against 58.8 ps): the strip's padding is balanced on the placement estimate, and the strip's long clock wires read about 70 ps faster once extracted. Commit 800a55f gives the strip its built tree back with split leaves (45 ps gap on a scratch route); padding against extracted latency would close the rest.
+- The IR sum over the levels and the idle power on the new outline, which read the top's whole sign-off run.
 - The die-area goals of the hub and the top (see `signoff/pending`).
-- B1 chip sign-off (needs the new A0 top and hub).
+- B1 chip sign-off (needs the signed-off A0 top and hub), release 1.0.
 - Items listed in `signoff/pending`.
-- Weaknesses: 14 cells in the hub's address generators drive outputs that the hub leaves open; the routed hub holds 6,828 hold buffers, 2,977 of them driving scan inputs; the repair after routing times the nets that it changes on stale parasitics and relies on its next pass to read them extracted.
+- Weaknesses: the top's mutants run left one survivor (`rtl/top_reg_front.v:50`, `~acknowledge` stuck at 1 in `u_reg_front.start`), which needs a sharper bench case; 14 cells in the hub's address generators drive outputs that the hub leaves open; the routed hub holds 5,021 hold buffers, 2,940 of them driving scan inputs; the repair after routing still times the nets that its electrical repair adds without parasitics, and relies on its next pass; the top's three repair passes spend 15 minutes on `scan_en` paths that the flow times and sign-off's modes hold constant.
 
 ## Use
 

@@ -171,12 +171,12 @@ figures measured so far are listed below.
      - quad sign-off, rerun at 9d9e088 (recorded in 1c5068e)
    * - xbar_hub
      - 1%
-     - 0.533% VDD, 0.565% VSS (3.96 mV)
-     - hub sign-off of the route in the run record Hub route without the placement wire-length limit (flow of 7684923); that sign-off fails on setup and slew, so the figure may move with the hub's next route; previous outline 1.41% VDD, 1.34% VSS
+     - 0.533% VDD, 0.576% VSS (4.03 mV)
+     - hub sign-off of the route in the run record Hub route with a wire-length limit at global route (commit 3619328); that sign-off misses data slew on one net, so the figure may move with the hub's next route; previous outline 1.41% VDD, 1.34% VSS
    * - xbar_top
      - 1%
-     - to be measured
-     - previous outline: 0.555%, top sign-off, ba03f7f
+     - 0.67% VDD, 0.44% VSS (estimate from the IR tool's logs)
+     - top sign-off of commit 9c430b2, stopped before it wrote its report; previous outline: 0.555%, top sign-off, ba03f7f
    * - Sum over levels
      - 2%
      - to be measured
@@ -184,13 +184,13 @@ figures measured so far are listed below.
 
 The hub missed its share on the previous outline at the register files on its
 west edge. They have since been given M5 straps of their own, at 2.16 um since
-commit 13e3871; on the current outline the hub's worst drop is 0.565% (VSS, at
+commit 13e3871; on the current outline the hub's worst drop is 0.576% (VSS, at
 a clock tree buffer by the west edge), with its supplies fed over 71 pin
 shapes per rail on M6.
 
 For the SoC's power budget, the quad draws 27.6 mW in its sign-off run with
-every bank busy (rerun at 9d9e088), and the hub 90.4 mW in its sign-off run's
-workload (flow of 7684923, not signed off). On the previous outline the top's sign-off counted
+every bank busy (rerun at 9d9e088), and the hub 92.3 mW in its sign-off run's
+workload (commit 3619328, not signed off). On the previous outline the top's sign-off counted
 200.7 mW for the whole block (ba03f7f), with the hub in the sustained workload
 and each quad at its own run's figure. The macros count at the requirements'
 estimates (2.0 mW a bank, 1.5 mW a register file, 1.0 mW a schedule table), so
@@ -235,14 +235,14 @@ below.
      - Measured
      - Run, commit
    * - ``clk_core`` pin of the top to every register and SRAM clock pin
-     - to be measured (limits 595 ps, skew 100 ps)
-     - previous outline: 535.3 ps slow, 366.0 ps fast, skew 132.6 ps slow, ``make clock-tree``, bb11321
+     - 488.3 ps slow, 315.7 ps fast; skew 85.3 ps slow, 70.5 ps fast (limits 595 ps, skew 100 ps)
+     - ``make clock-tree`` on the top of 9c430b2; previous outline: 535.3 ps slow, skew 132.6 ps, bb11321
    * - ``clk_core`` pin of the quad to its registers, slow
      - 203.8 ps min, 214.9 ps mean, 247.1 ps max
      - quad final stage, rerun at 9d9e088
    * - ``clk_core`` pin of the hub to its registers, slow
-     - 317.1 ps min, 361.6 ps mean, 395.8 ps max (route not yet signed off)
-     - hub final stage, flow of 7684923; previous outline: 313.5, 356.3 and 380.8 ps, flow of c7981c3
+     - 303.2 ps min, 345.7 ps mean, 364.8 ps max (route not yet signed off)
+     - hub final stage, commit 3619328; previous outline: 313.5, 356.3 and 380.8 ps, flow of c7981c3
    * - ``clk_reg`` pin to the register front end
      - to be measured
      - none yet

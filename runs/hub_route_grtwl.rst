@@ -117,8 +117,10 @@ misstatement).
    =============================  =========================  =========================
 
 The worst setup path is still ``q0_rtn_valid[7]`` into the landing of read
-port 7, now met. A second sign-off run with the corrected pending list was
-started in a folder of its own (see the runs table).
+port 7, now met. A second whole run on the same database with the corrected
+pending list, in a folder of its own, gave SIGNOFF OPEN: 26 checks passed,
+and electrical, goals and record are open under their pending rows. Its
+folder then took the place of the first run's.
 
 Slew left on one net
 --------------------

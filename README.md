@@ -8,7 +8,7 @@ Atacamite-XBAR is the detector-decoder LLR crossbar of a hard-disk read-channel 
 
 ## Status
 
-The A0 design is in its second pass, on an outline reshaped to 1.5:1 (taller quads, a hub spanning their column). The bank quad, rerun on this pass's flow, is signed off (SIGNOFF PASS, recorded), and so is the B1 quad made from it by the ECO script. The hub was routed again with its long nets buffered at global route and with the repair after routing fixed (it had left the nets of pin-swapped cells on stale wires). At sign-off it meets setup (+3.69 ps) and hold (+6.64 ps) and passes DRC, LVS, equivalence, clocks and IR, but it misses data slew at 25 pins of one select net in the landing of read port 6 (350.9 ps against 320 ps), and the die-area goal, which is a listed misstatement. The top was routed on that hub's views with 0 overflow and 0 router markers, and flat timing, the clock budget and scan shift through all 16 chains pass on the routed design. Its sign-off run was stopped by the machine's memory limit before DRC and LVS ended, and it had failed port skew at the west strip (66.6 ps against 58.8 ps). A fix of the strip's clock is committed and was checked on a scratch route only. The hub and the top are therefore not signed off, and the design is not signed off. Their open items stand in `signoff/pending` with figures and causes. The RTL is frozen (see below). Each figure names its run and commit.
+The A0 design is in its second pass, on an outline reshaped to 1.5:1 (taller quads, a hub spanning their column). The bank quad, rerun on this pass's flow, is signed off (SIGNOFF PASS, recorded), and so is the B1 quad made from it by the ECO script. The hub was routed again with its long nets buffered at global route and with the repair after routing fixed (it had left the nets of pin-swapped cells on stale wires). Its sign-off gives SIGNOFF OPEN: it meets setup (+3.69 ps) and hold (+6.64 ps) and passes DRC, LVS, equivalence, clocks and IR, but it misses data slew at 25 pins of one select net in the landing of read port 6 (350.9 ps against 320 ps), and the die-area goal, which is a listed misstatement. The top was routed on that hub's views with 0 overflow and 0 router markers, and flat timing, the clock budget and scan shift through all 16 chains pass on the routed design. Its sign-off run was stopped by the machine's memory limit before DRC and LVS ended, and it had failed port skew at the west strip (66.6 ps against 58.8 ps). A fix of the strip's clock is committed and was checked on a scratch route only. The hub and the top are therefore not signed off, and the design is not signed off. Their open items stand in `signoff/pending` with figures and causes. The RTL is frozen (see below). Each figure names its run and commit.
 
 The table compares the targets with what has been measured.
 
@@ -19,7 +19,7 @@ The table compares the targets with what has been measured.
 | Grant trace against the model | equal on every run | A0 20 of 20, B1 23 of 23 | `make test`, `make eco-b1-trace`, ce75400 |
 | Quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +94.5 ps, hold +7.70 ps, IR 0.500%, clock skew 40.2 ps (recorded) | `runs/quad_rebuild.rst`, rerun at 9d9e088, recorded in 1c5068e |
 | B1 quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +94.3 ps, hold +7.74 ps, 26 cells added, 0 moved (recorded) | `runs/quad_b1.rst`, fefedc6 |
-| Hub sign-off | SIGNOFF PASS | not passed: setup +3.69 ps, hold +6.64 ps, DRC, LVS, equivalence, clocks (port skew 17.9 ps) and IR pass; data slew over 320 ps at 25 pins of one landing net (worst 350.9 ps); die-area goal (listed) | `runs/hub_route_grtwl.rst`, 3619328 |
+| Hub sign-off | SIGNOFF PASS | SIGNOFF OPEN: setup +3.69 ps, hold +6.64 ps, DRC, LVS, equivalence, clocks (port skew 17.9 ps) and IR pass; data slew over 320 ps at 25 pins of one landing net (worst 350.9 ps); die-area goal (listed) | `runs/hub_route_grtwl.rst`, 3619328 |
 | Top sign-off | SIGNOFF PASS | not complete: the run was stopped for memory before DRC and LVS ended; 23 checks passed, clocks failed on port skew (66.6 ps against 58.8 ps, west strip) | `runs/top_route_1p5.rst`, 9c430b2 |
 | Outline aspect ratio | near 1.5:1 | 1.47:1 (255.5 x 375.6 um, routed top); first pass 1.31:1 | `runs/top_route_1p5.rst`, 9c430b2 |
 | Die area goals | quad 13,260, hub 24,570, top 91,680 um² | quad 13,122; hub 28,032 (over); top about 96,000 (over) | floorplan stages, 13e3871; hub sign-off, 3619328 |

@@ -50,6 +50,7 @@ dash means the stage did not produce the figure.
    hub, swap fix  3619328    final, GDS            +5.3      0         +6.5       0           0      12,773      hub_route_grtwl.rst
    top, 1.5:1     9c430b2    final, GDS            -18.0     -18.0     +12.3      0           0      459         top_route_1p5.rst
    top, strip     800a55f    detailed route        \-        \-        \-         0           0      459         top_route_1p5.rst
+   top, strip 2   800a55f    final, GDS            -10.6     -10.6     +13.5      0           0      459         top_route_1p5.rst
    =============  =========  ====================  ========  ========  =========  ==========  =====  ==========  ======================
 
 Area is the standard-cell area after placement, or sign-off's cell area for

@@ -108,4 +108,32 @@ same script:
 
 The gap that remains comes from the estimate of the long strip wires, on
 which the padding is balanced; padding against extracted latency would
-close it. The top is being routed again with 800a55f.
+close it.
+
+Route with the strip fix
+------------------------
+
+``make top-final`` at commit 800a55f, from the placed database above: 2
+leaf copies in the strip, 0 overflow, 0 markers, and the flow's final report
+setup -10.6 ps (``scan_en`` again), hold +13.5 ps. ``signoff run
+signoff/xbar_top.toml --only clocks,slack,electrical,routing,structure`` in a
+folder of its own, and ``make clock-tree`` with its own build folder:
+
+.. table:: West strip and top clocks before and after the fix
+
+   ==================================  =================  =================
+   Figure                              9c430b2            800a55f
+   ==================================  =================  =================
+   Port skew, slow, func               66.6 ps (fail)     47.0 ps
+   Port skew, typical / fast           \-                 24.7 / 11.3 ps
+   Clock-pin slew, typical             passed             31.7 ps
+   Own clock tree, slow                488.3 ps, 85.3 ps  486.4 ps, 67.8 ps
+   Own clock tree, fast                315.7 ps, 70.5 ps  315.0 ps, 56.3 ps
+   ==================================  =================  =================
+
+The own check gives insertion and skew. Slack, electrical, routing and
+structure passed again, and every clock item passed; the clocks check failed
+only because its pending row no longer covered a miss, and the row is
+removed. DRC, the whole sign-off run, flat timing and scan shift were not
+run again on this database.
+

@@ -141,6 +141,5 @@ script's first reading stopped on the whole runs' power groups, which had
 failed on pending rows that were no longer needed, so the workload figures
 were taken from ``--only power`` runs of the top and the hub made afterwards.
 
-.. image:: xbar_top_final.png
-
-The picture shows the routed top, the south strip's cells in red.
+The picture of this run's routed top was replaced by that of the top on the
+new outline (``xbar_top_final.png``, record ``top_route_1p5.rst``).

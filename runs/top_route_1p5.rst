@@ -137,3 +137,8 @@ only because its pending row no longer covered a miss, and the row is
 removed. DRC, the whole sign-off run, flat timing and scan shift were not
 run again on this database.
 
+.. image:: xbar_top_final.png
+
+The picture shows the routed top of 800a55f, the hub on the left and the
+four quads on the right; the south strip's cells and the west strip's
+wake-up flops are in red.

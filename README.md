@@ -2,9 +2,9 @@
 
 Atacamite-XBAR is the detector-decoder LLR crossbar of a hard-disk read-channel SoC, one per read channel. It connects two soft-output detectors, two layered LDPC decoders and the sample ingest (13 valid/ready streams, 12-bit word address, 64-bit beat) to sixteen 256 x 64 banks, in ASAP7 at 850 MHz (SS, 0.63 V, 100 C). It is built as a top level (`xbar_top`), one port hub (`xbar_hub`: address generators, schedule tables, credits, landing and reorder buffers) and four instances of one bank quad (`xbar_quad`: requester queues, age-ordered arbiter, four banks, return lanes).
 
-![Quad routed](runs/xbar_quad_final.png)
+![Top routed](runs/xbar_top_final.png)
 
-*The bank quad after routing at 162.0 x 81.0 um, grant-loop cells in red (run record `runs/outline_reshape.rst`, flow of commit 1836d42).*
+*The top level after routing at 255.5 x 375.6 um: the hub on the left, the four quads on the right, the south strip and the west strip's wake-up flops in red (run record `runs/top_route_1p5.rst`, commit 800a55f). The routed quad and hub are in `runs/xbar_quad_final.png` and `runs/xbar_hub_final.png`.*
 
 ## Status
 

@@ -134,8 +134,17 @@ folder of its own, and ``make clock-tree`` with its own build folder:
 The own check gives insertion and skew. Slack, electrical, routing and
 structure passed again, and every clock item passed; the clocks check failed
 only because its pending row no longer covered a miss, and the row is
-removed. DRC, the whole sign-off run, flat timing and scan shift were not
-run again on this database.
+removed. Scan shift through all 16 chains passed again.
+
+Flat timing on this database fails at the slow corner in ``func`` by 0.1 ps
+(it passed at +20.0 ps on 9c430b2). The path runs from the input
+``eng_dec0_rd0_rsp_ready`` through the top's port buffer into the hub's
+``gen_read[4].u_stream/issue_ok``. The input's budget is referred to the
+mean clock arrival of the top's port registers, which are the strip's
+flops; with the strip fixed that reference moved from 469.3 to 488.9 ps,
+while the capture flop in the hub stays at 426.0 ps. The shift mode and
+the fast corner pass (func setup +198.2 ps, hold +7.6 ps at fast). This
+stands as a listed miss of the own check.
 
 .. image:: xbar_top_final.png
 

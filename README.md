@@ -8,7 +8,7 @@ Atacamite-XBAR is the detector-decoder LLR crossbar of a hard-disk read-channel 
 
 ## Status
 
-The A0 design is in its second pass, on an outline reshaped to 1.5:1 (taller quads, a hub spanning their column). The bank quad, rerun on this pass's flow, is signed off (SIGNOFF PASS, recorded), and so is the B1 quad made from it by the ECO script. The hub was routed again with its long nets buffered at global route and with the repair after routing fixed (it had left the nets of pin-swapped cells on stale wires). Its sign-off gives SIGNOFF OPEN: it meets setup (+3.69 ps) and hold (+6.64 ps) and passes DRC, LVS, equivalence, clocks and IR, but it misses data slew at 25 pins of one select net in the landing of read port 6 (350.9 ps against 320 ps), and the die-area goal, which is a listed misstatement. The top was routed on that hub's views with 0 overflow and 0 router markers, and flat timing, the clock budget and scan shift through all 16 chains pass on the routed design. Its sign-off run was stopped by the machine's memory limit before DRC and LVS ended, and it had failed port skew at the west strip (66.6 ps against 58.8 ps). With the strip's clock fixed (commit 800a55f) the top was routed again, and a sign-off run of its clocks, slack, electrical, routing and structure checks passes them all (port skew 47.0 ps); its whole sign-off run is still to be made. The hub and the top are therefore not signed off, and the design is not signed off. Their open items stand in `signoff/pending` with figures and causes. The RTL is frozen (see below). Each figure names its run and commit.
+The A0 design is in its second pass, on an outline reshaped to 1.5:1 (taller quads, a hub spanning their column). The bank quad, rerun on this pass's flow, is signed off (SIGNOFF PASS, recorded), and so is the B1 quad made from it by the ECO script. The hub was routed again with its long nets buffered at global route and with the repair after routing fixed (it had left the nets of pin-swapped cells on stale wires). Its sign-off gives SIGNOFF OPEN: it meets setup (+3.69 ps) and hold (+6.64 ps) and passes DRC, LVS, equivalence, clocks and IR, but it misses data slew at 25 pins of one select net in the landing of read port 6 (350.9 ps against 320 ps), and the die-area goal, which is a listed misstatement. The top was routed on that hub's views with 0 overflow and 0 router markers, and flat timing, the clock budget and scan shift through all 16 chains pass on the routed design (flat timing then missed by 0.1 ps after the strip fix below). Its sign-off run was stopped by the machine's memory limit before DRC and LVS ended, and it had failed port skew at the west strip (66.6 ps against 58.8 ps). With the strip's clock fixed (commit 800a55f) the top was routed again, and a sign-off run of its clocks, slack, electrical, routing and structure checks passes them all (port skew 47.0 ps); its whole sign-off run is still to be made. The hub and the top are therefore not signed off, and the design is not signed off. Their open items stand in `signoff/pending` with figures and causes. The RTL is frozen (see below). Each figure names its run and commit.
 
 The table compares the targets with what has been measured.
 
@@ -29,7 +29,7 @@ The table compares the targets with what has been measured.
 | Hub global route, vertical wiring | no overflow | 0 overflow at a 76.8 um core (37,495 edges after one pass at 71.7 um) | hub global route, bb8a71e |
 | Clock insertion, port to every register and SRAM | at most 595 ps | 486.4 ps slow, 315.0 ps fast (488.3 and 315.7 ps on 9c430b2) | `make clock-tree` on the routed top, 800a55f |
 | Clock skew, same | at most 100 ps | 67.8 ps slow, 56.3 ps fast (85.3 and 70.5 ps on 9c430b2) | `make clock-tree` on the routed top, 800a55f |
-| Flat timing across the hierarchy | no miss | none: func setup +20.0 ps and hold +30.0 ps slow, hold +7.6 ps fast; shift hold +2.1 ps fast | `make flat-timing` on the routed top, 9c430b2 |
+| Flat timing across the hierarchy | no miss | 800a55f: func setup -0.1 ps slow (one path into the hub, see `signoff/pending`), hold +30.0 ps slow and +7.6 ps fast; 9c430b2: none, func setup +20.0 ps, shift hold +2.1 ps fast | `make flat-timing` on the routed tops, 800a55f and 9c430b2 |
 | Scan shift through every chain | every chain shifts | quad 2 of 2 (A0 and B1), hub 6 of 6, top 16 of 16 through its ports | `make scan-shift`, 1c5068e, fefedc6 and 9c430b2 |
 | Control outputs after reset, four-state | none unknown | none unknown (RTL; final netlists of the routed levels) | `make four-state`, d4c6b40; `make four-state-netlist`, 9c430b2 |
 | Utilization at start | quad 48%, hub 52% | 48.0%; hub 48.5%, widened to the width that routes | floorplan stages, 13e3871 |
@@ -62,7 +62,7 @@ Closed in this state:
 
 Open:
 - Hub (`runs/hub_route_grtwl.rst`): data slew at 25 pins of one select net in the landing of read port 6 (350.9 ps against 320 ps). The net's routed wire sets it, so no driver size meets the limit (324.7 ps with BUFx16f). Next: let the repair after routing split such a net between its driver and a copy placed among the far loads. Setup (+3.69 ps) and hold (+6.64 ps) meet at sign-off.
-- Top (`runs/top_route_1p5.rst`): a whole sign-off run on the top of 800a55f, which needs the machine to itself (the stopped run held 22 GB); DRC and LVS are not yet judged on the new outline. Its port skew now passes (47.0 ps); the strip's padding is still balanced on the placement estimate, whose long strip wires read about 45 ps slow against extraction. Flat timing and scan shift were run on the top of 9c430b2, not yet on that of 800a55f.
+- Top (`runs/top_route_1p5.rst`): a whole sign-off run on the top of 800a55f, which needs the machine to itself (the stopped run held 22 GB); DRC and LVS are not yet judged on the new outline. Its port skew now passes (47.0 ps); the strip's padding is still balanced on the placement estimate, whose long strip wires read about 45 ps slow against extraction. On that top, scan shift passes and flat timing misses by 0.1 ps at the slow corner in `func`, on a hub input whose budget refers to the strip's now later clock.
 - The IR sum over the levels and the idle power on the new outline, which read the top's whole sign-off run.
 - The die-area goals of the hub and the top (see `signoff/pending`).
 - B1 chip sign-off (needs the signed-off A0 top and hub), release 1.0.

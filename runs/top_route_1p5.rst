@@ -143,7 +143,8 @@ Flat timing on this database fails at the slow corner in ``func`` by 0.1 ps
 mean clock arrival of the top's port registers, which are the strip's
 flops; with the strip fixed that reference moved from 469.3 to 488.9 ps,
 while the capture flop in the hub stays at 426.0 ps. The shift mode and
-the fast corner pass (func setup +198.2 ps, hold +7.6 ps at fast). This
+the fast corner pass (func setup +198.2 ps and hold +7.6 ps at fast, shift
+hold +0.5 ps at fast). This
 stands as a listed miss of the own check.
 
 .. image:: xbar_top_final.png

@@ -134,7 +134,11 @@ folder of its own, and ``make clock-tree`` with its own build folder:
 The own check gives insertion and skew. Slack, electrical, routing and
 structure passed again, and every clock item passed; the clocks check failed
 only because its pending row no longer covered a miss, and the row is
-removed. Scan shift through all 16 chains passed again.
+removed. Scan shift through all 16 chains passed again. ``signoff run
+signoff/xbar_top.toml --only lvs`` in a folder of its own passed all seven
+LVS items (0 shorts, 0 opens, wells, devices, port labels, GDS against the
+database; the kit has no LVS deck, so wires are traced to the cells' pins),
+in 1,400 s. DRC was not run on this database.
 
 Flat timing on this database fails at the slow corner in ``func`` by 0.1 ps
 (it passed at +20.0 ps on 9c430b2). The path runs from the input

@@ -8,7 +8,7 @@ Atacamite-XBAR is the detector-decoder LLR crossbar of a hard-disk read-channel 
 
 ## Status
 
-The A0 design is in its second pass, on an outline reshaped to 1.5:1 (taller quads, a hub spanning their column). The bank quad, rerun on this pass's flow, is signed off (SIGNOFF PASS, recorded), and so is the B1 quad made from it by the ECO script. The hub was routed again with its long nets buffered at global route and with the repair after routing fixed (it had left the nets of pin-swapped cells on stale wires). Its sign-off gives SIGNOFF OPEN: it meets setup (+3.69 ps) and hold (+6.64 ps) and passes DRC, LVS, equivalence, clocks and IR, but it misses data slew at 25 pins of one select net in the landing of read port 6 (350.9 ps against 320 ps), and the die-area goal, which is a listed misstatement. The top was routed on that hub's views with 0 overflow and 0 router markers, and flat timing, the clock budget and scan shift through all 16 chains pass on the routed design (flat timing then missed by 0.1 ps after the strip fix below). Its sign-off run was stopped by the machine's memory limit before DRC and LVS ended, and it had failed port skew at the west strip (66.6 ps against 58.8 ps). With the strip's clock fixed (commit 800a55f) the top was routed again, and a sign-off run of its clocks, slack, electrical, routing and structure checks passes them all (port skew 47.0 ps); its whole sign-off run is still to be made. The hub and the top are therefore not signed off, and the design is not signed off. Their open items stand in `signoff/pending` with figures and causes. The RTL is frozen (see below). Each figure names its run and commit.
+The A0 design is in its second pass, on an outline reshaped to 1.5:1 (taller quads, a hub spanning their column). The bank quad, rerun on this pass's flow, is signed off (SIGNOFF PASS, recorded), and so is the B1 quad made from it by the ECO script. The hub was routed again with its long nets buffered at global route and with the repair after routing fixed (it had left the nets of pin-swapped cells on stale wires). Its sign-off gives SIGNOFF OPEN: it meets setup (+3.69 ps) and hold (+6.64 ps) and passes DRC, LVS, equivalence, clocks and IR, but it misses data slew at 25 pins of one select net in the landing of read port 6 (350.9 ps against 320 ps), and the die-area goal, which is a listed misstatement. The top was routed on that hub's views with 0 overflow and 0 router markers, and flat timing, the clock budget and scan shift through all 16 chains pass on the routed design (flat timing then missed by 0.1 ps after the strip fix below). Its sign-off run was stopped by the machine's memory limit before DRC and LVS ended, and it had failed port skew at the west strip (66.6 ps against 58.8 ps). With the strip's clock fixed (commit 800a55f) the top was routed again, and sign-off runs of its clocks, slack, electrical, routing, structure and LVS checks pass them all (port skew 47.0 ps); its DRC and whole sign-off run are still to be made. The hub and the top are therefore not signed off, and the design is not signed off. Their open items stand in `signoff/pending` with figures and causes. The RTL is frozen (see below). Each figure names its run and commit.
 
 The table compares the targets with what has been measured.
 
@@ -20,7 +20,7 @@ The table compares the targets with what has been measured.
 | Quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +94.5 ps, hold +7.70 ps, IR 0.500%, clock skew 40.2 ps (recorded) | `runs/quad_rebuild.rst`, rerun at 9d9e088, recorded in 1c5068e |
 | B1 quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +94.3 ps, hold +7.74 ps, 26 cells added, 0 moved (recorded) | `runs/quad_b1.rst`, fefedc6 |
 | Hub sign-off | SIGNOFF PASS | SIGNOFF OPEN: setup +3.69 ps, hold +6.64 ps, DRC, LVS, equivalence, clocks (port skew 17.9 ps) and IR pass; data slew over 320 ps at 25 pins of one landing net (worst 350.9 ps); die-area goal (listed) | `runs/hub_route_grtwl.rst`, 3619328 |
-| Top sign-off | SIGNOFF PASS | not complete: the whole run on 9c430b2 was stopped for memory before DRC and LVS ended, with 23 checks passed and clocks failed on port skew (66.6 ps); on 800a55f clocks (port skew 47.0 ps, clock-pin slew 31.7 ps), slack, electrical, routing and structure pass (`--only`) | `runs/top_route_1p5.rst`, 9c430b2 and 800a55f |
+| Top sign-off | SIGNOFF PASS | not complete: the whole run on 9c430b2 was stopped for memory before DRC and LVS ended, with 23 checks passed and clocks failed on port skew (66.6 ps); on 800a55f clocks (port skew 47.0 ps, clock-pin slew 31.7 ps), slack, electrical, routing, structure and LVS pass (`--only`); DRC not yet run | `runs/top_route_1p5.rst`, 9c430b2 and 800a55f |
 | Outline aspect ratio | near 1.5:1 | 1.47:1 (255.5 x 375.6 um, routed top); first pass 1.31:1 | `runs/top_route_1p5.rst`, 9c430b2 |
 | Die area goals | quad 13,260, hub 24,570, top 91,680 um² | quad 13,122; hub 28,032 (over); top about 96,000 (over) | floorplan stages, 13e3871; hub sign-off, 3619328 |
 | Grant loop slack, quad, slow | at least 25 ps (B1 reserve) | +214.2 ps A0, +214.5 ps B1 | quad final report and B1 ECO, quad rerun at 9d9e088 and fefedc6 |
@@ -62,7 +62,7 @@ Closed in this state:
 
 Open:
 - Hub (`runs/hub_route_grtwl.rst`): data slew at 25 pins of one select net in the landing of read port 6 (350.9 ps against 320 ps). The net's routed wire sets it, so no driver size meets the limit (324.7 ps with BUFx16f). Next: let the repair after routing split such a net between its driver and a copy placed among the far loads. Setup (+3.69 ps) and hold (+6.64 ps) meet at sign-off.
-- Top (`runs/top_route_1p5.rst`): a whole sign-off run on the top of 800a55f, which needs the machine to itself (the stopped run held 22 GB); DRC and LVS are not yet judged on the new outline. Its port skew now passes (47.0 ps); the strip's padding is still balanced on the placement estimate, whose long strip wires read about 45 ps slow against extraction. On that top, scan shift passes and flat timing misses by 0.1 ps at the slow corner in `func`, on a hub input whose budget refers to the strip's now later clock.
+- Top (`runs/top_route_1p5.rst`): a whole sign-off run on the top of 800a55f, which needs the machine to itself (the stopped run held 22 GB); LVS passes on it (`--only lvs`); DRC is not yet judged on the new outline. Its port skew now passes (47.0 ps); the strip's padding is still balanced on the placement estimate, whose long strip wires read about 45 ps slow against extraction. On that top, scan shift passes and flat timing misses by 0.1 ps at the slow corner in `func`, on a hub input whose budget refers to the strip's now later clock.
 - The IR sum over the levels and the idle power on the new outline, which read the top's whole sign-off run.
 - The die-area goals of the hub and the top (see `signoff/pending`).
 - B1 chip sign-off (needs the signed-off A0 top and hub), release 1.0.

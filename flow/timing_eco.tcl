@@ -149,6 +149,95 @@ puts $report "clock buffers sized up for clock-pin slew: [llength $clock_fixes]"
 # Repair
 # ----------------------------------------------------------------------------
 
+# Net split between its driver and a copy
+proc split_net {net name} {
+    global block
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] > 0 || [llength $loads] < 2} {
+        return 0
+    }
+    set cell [$driver getInst]
+    set master [$cell getMaster]
+    if {![regexp {^(BUF|INV)} [$master getName]]} {
+        return 0
+    }
+    set input ""
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input [$iterm getNet]
+        }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+        return 0
+    }
+
+    # Halves at the median of the loads' longer extent
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                    >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set ordered [lsort -integer -index $axis [lmap iterm $loads x $xs y $ys {list $iterm $x $y}]]
+    set half [expr {[llength $ordered] / 2}]
+    set low [lrange $ordered 0 [expr {$half - 1}]]
+    set high [lrange $ordered $half end]
+
+    # The copy takes the half whose middle lies further from the driver
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set far ""
+    set far_distance -1
+    foreach group [list $low $high] {
+        set sum_x 0
+        set sum_y 0
+        foreach entry $group {
+            incr sum_x [lindex $entry 1]
+            incr sum_y [lindex $entry 2]
+        }
+        set middle_x [expr {$sum_x / [llength $group]}]
+        set middle_y [expr {$sum_y / [llength $group]}]
+        set distance [expr {abs($middle_x - $driver_x) + abs($middle_y - $driver_y)}]
+        if {$distance > $far_distance} {
+            set far $group
+            set far_distance $distance
+            set far_x $middle_x
+            set far_y $middle_y
+        }
+    }
+
+    set copy [odb::dbInst_create $block $master $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    if {$copy eq "NULL" || $copy_net eq "NULL"} {
+        error "split_net: $name exists already"
+    }
+    $copy setLocation [expr {$far_x - [$master getWidth] / 2}] [expr {$far_y - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    foreach iterm [$copy getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $input
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $copy_net
+        }
+    }
+    foreach entry $far {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    return [llength $far]
+}
+
 # The repair times a net that it makes or changes on the extracted
 # parasitics of the net that it came from, or on none, and the next pass
 # (repair_passes.sh) reads it extracted. A placement estimate under the
@@ -157,6 +246,39 @@ puts $report "clock buffers sized up for clock-pin slew: [llength $clock_fixes]"
 # repair judged its new buffers sufficient, and the second pass stood at
 # -29.2 ps and 264 slew misses instead of -19.9 ps and 305.
 repair_design -slew_margin 5 -cap_margin 5 -verbose
+
+# Nets that still miss the slew limit after sizing
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_text [sta::redirect_string_end]
+set slew_nets {}
+foreach line [split $slew_text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pattern [string map {\[ \\\[ \] \\\]} $pin_name]
+    if {[llength [get_ports -quiet $pattern]] == 1} {
+        continue
+    }
+    set pin [get_pins -quiet $pattern]
+    if {[llength $pin] != 1} {
+        error "slew violator '$pin_name' is neither one pin nor one port"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set slew_nets [$net getName] $net
+}
+
+# A long net's own wire can set the slew at its far loads, so that no
+# driver size meets the limit. Such a net is split between its driver and
+# a copy of it on the same input, placed among the far half of the loads.
+set split_index 0
+dict for {name net} $slew_nets {
+    if {[split_net $net slew_split_${tag}_[expr {$split_index + 1}]] > 0} {
+        incr split_index
+    }
+}
+puts $report "nets split between their driver and a copy: $split_index of [dict size $slew_nets] with slew misses"
+
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 

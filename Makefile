@@ -23,7 +23,7 @@ help:
 	@echo "make early     signoff --early on every level"
 	@echo "make quad-place, hub-place, ...   flow stages (see flow/flow.mk)"
 	@echo "make ci        what CI runs"
-	@echo "make signoff   every level from a clean checkout to GDS and sign-off"
+	@echo "make -j2 signoff   every level from a clean checkout to GDS, sign-off of both revisions and the own checks"
 	@echo "make handoff   hand-off views of both revisions at every level, with the grant traces"
 
 # ----------------------------------------------------------------------------
@@ -96,19 +96,60 @@ ci:
 	bash .ci/run
 
 # Every level is rebuilt to GDS, the B1 ECO is taken on the routed quad, each
-# level of both revisions is signed off in full, and then the project's own
-# checks run, since the IR sum and idle power read the sign-off runs. Every
-# step runs, and the target fails after the last one if any failed.
-SIGNOFF_CHECKS = flat-timing clock-tree checks scan-shift four-state four-state-netlist
+# level of both revisions is signed off in full, and the project's own
+# checks run. The steps form a graph, so that `make -j2 signoff` runs two at
+# a time: the quad's steps and its B1 ECO beside the hub's flow, the hub's
+# sign-off beside the top's flow, and the checks on the final netlists
+# beside the top's sign-off. The top's run and the B1 chip's each hold about
+# 22 GB, so the chip's run waits for the top's run and for the checks that
+# read it. A sign-off step keeps its exit status and wall time in
+# build/signoff/status and never stops the others; the target fails after
+# the last step if any step failed. A flow stage that fails stops only the
+# steps that need it (with -k the others still run).
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_STATUS  = build/signoff/status
+SIGNOFF_STEPS   = signoff-xbar_quad signoff-xbar_hub signoff-xbar_top signoff-xbar_quad_b1 \
+                  signoff-xbar_top_b1 signoff-netlist-checks signoff-run-checks
+NETLIST_CHECKS  = flat-timing clock-tree scan-shift four-state four-state-netlist check-slvt check-channels
+RUN_CHECKS      = check-ir check-idle-power
 
-signoff: quad-final hub-final top-final
-	@status=0; \
-	$(MAKE) eco-b1 || status=1; \
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
-	done; \
-	$(MAKE) -k eco-b1-signoff eco-b1-chip-signoff || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) $$check || status=1; \
-	done; \
-	exit $$status
+# $(call signoff_step,NAME,COMMAND)
+define signoff_step
+@mkdir -p $(SIGNOFF_STATUS)
+@start=$$(date +%s); echo "signoff step $(1): started $$(date -u +%T)"; \
+status=0; $(2) || status=1; \
+echo "$$status $$(( $$(date +%s) - start ))" > $(SIGNOFF_STATUS)/$(1); \
+echo "signoff step $(1): exit $$status after $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: $(SIGNOFF_STEPS)
+
+signoff-xbar_quad: quad-final
+	$(call signoff_step,$@,signoff run signoff/xbar_quad.toml -j $(SIGNOFF_JOBS) --out build/signoff/xbar_quad)
+
+signoff-xbar_hub: hub-final
+	$(call signoff_step,$@,signoff run signoff/xbar_hub.toml -j $(SIGNOFF_JOBS) --out build/signoff/xbar_hub)
+
+# The top's run reads the partitions' runs
+signoff-xbar_top: top-final signoff-xbar_quad signoff-xbar_hub
+	$(call signoff_step,$@,signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/xbar_top)
+
+signoff-xbar_quad_b1: quad-final
+	$(call signoff_step,$@,$(MAKE) --no-print-directory eco-b1 && $(MAKE) --no-print-directory eco-b1-signoff)
+
+signoff-xbar_top_b1: top-final signoff-xbar_quad_b1 signoff-xbar_top signoff-run-checks
+	$(call signoff_step,$@,$(MAKE) --no-print-directory eco-b1-chip-signoff)
+
+# Every check runs, and the step fails if any failed
+signoff-netlist-checks: top-final
+	$(call signoff_step,$@,failed=0; for check in $(NETLIST_CHECKS); do $(MAKE) --no-print-directory $$$$check || failed=1; done; [ $$$$failed -eq 0 ])
+
+signoff-run-checks: signoff-xbar_top
+	$(call signoff_step,$@,failed=0; for check in $(RUN_CHECKS); do $(MAKE) --no-print-directory $$$$check || failed=1; done; [ $$$$failed -eq 0 ])
+
+signoff: $(SIGNOFF_STEPS)
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	    read status seconds < $(SIGNOFF_STATUS)/$$step; \
+	    echo "signoff step $$step: exit $$status, $$seconds s"; \
+	    [ "$$status" = 0 ] || failed=1; \
+	done; exit $$failed

@@ -86,6 +86,7 @@ The project needs these tools on the machine: the `signoff` command (sign-off of
 | `make scan-shift`, `make four-state` | scan shift through every chain, four-state reset simulation |
 | `make eco-b1` | the B1 ECO on the routed quad, with `eco-b1-trace`, `eco-b1-equiv`, `eco-b1-count`, `eco-b1-scan-shift` and `eco-b1-signoff` |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC by mode and routed database of every level of A0 and B1 in `build/handoff/`, with the grant-trace report of each revision |
+| `make -j2 signoff` | every level from a clean checkout: the flows of A0 to GDS, the B1 ECO, the whole sign-off run of each level of both revisions in `build/signoff/`, and the project's checks; two steps at a time, with each step's exit status and wall time in `build/signoff/status` |
 | `make early` | `signoff --early` on every level |
 | `bash .ci/run` | what CI runs |
 

@@ -122,7 +122,13 @@ echo "$$status $$(( $$(date +%s) - start ))" > $(SIGNOFF_STATUS)/$(1); \
 echo "signoff step $(1): exit $$status after $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: $(SIGNOFF_STEPS)
+.PHONY: $(SIGNOFF_STEPS) signoff-top-flow
+
+# The top reads the partitions' views from their latest databases as make
+# reads its files, so its flow runs in a make of its own once the
+# partitions are final. A stage that fails stops the steps after it.
+signoff-top-flow: quad-final hub-final
+	$(MAKE) --no-print-directory top-final
 
 signoff-xbar_quad: quad-final
 	$(call signoff_step,$@,signoff run signoff/xbar_quad.toml -j $(SIGNOFF_JOBS) --out build/signoff/xbar_quad)
@@ -131,17 +137,17 @@ signoff-xbar_hub: hub-final
 	$(call signoff_step,$@,signoff run signoff/xbar_hub.toml -j $(SIGNOFF_JOBS) --out build/signoff/xbar_hub)
 
 # The top's run reads the partitions' runs
-signoff-xbar_top: top-final signoff-xbar_quad signoff-xbar_hub
+signoff-xbar_top: signoff-top-flow signoff-xbar_quad signoff-xbar_hub
 	$(call signoff_step,$@,signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/xbar_top)
 
 signoff-xbar_quad_b1: quad-final
 	$(call signoff_step,$@,$(MAKE) --no-print-directory eco-b1 && $(MAKE) --no-print-directory eco-b1-signoff)
 
-signoff-xbar_top_b1: top-final signoff-xbar_quad_b1 signoff-xbar_top signoff-run-checks
+signoff-xbar_top_b1: signoff-top-flow signoff-xbar_quad_b1 signoff-xbar_top signoff-run-checks
 	$(call signoff_step,$@,$(MAKE) --no-print-directory eco-b1-chip-signoff)
 
 # Every check runs, and the step fails if any failed
-signoff-netlist-checks: top-final
+signoff-netlist-checks: signoff-top-flow
 	$(call signoff_step,$@,failed=0; for check in $(NETLIST_CHECKS); do $(MAKE) --no-print-directory $$$$check || failed=1; done; [ $$$$failed -eq 0 ])
 
 signoff-run-checks: signoff-xbar_top

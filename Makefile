@@ -13,6 +13,7 @@ include tests/sim.mk
 include eco/eco.mk
 include flow/handoff.mk
 include flow/sta/sta.mk
+include flow/clock_picture.mk
 
 .PHONY: help test model bench early ci signoff
 

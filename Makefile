@@ -149,10 +149,10 @@ signoff-xbar_top_b1: signoff-top-flow signoff-xbar_quad_b1 signoff-xbar_top sign
 
 # Every check runs, and the step fails if any failed
 signoff-netlist-checks: signoff-top-flow
-	$(call signoff_step,$@,failed=0; for check in $(NETLIST_CHECKS); do $(MAKE) --no-print-directory $$$$check || failed=1; done; [ $$$$failed -eq 0 ])
+	$(call signoff_step,$@,failed=0; for check in $(NETLIST_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; [ $$failed -eq 0 ])
 
 signoff-run-checks: signoff-xbar_top
-	$(call signoff_step,$@,failed=0; for check in $(RUN_CHECKS); do $(MAKE) --no-print-directory $$$$check || failed=1; done; [ $$$$failed -eq 0 ])
+	$(call signoff_step,$@,failed=0; for check in $(RUN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; [ $$failed -eq 0 ])
 
 signoff: $(SIGNOFF_STEPS)
 	@failed=0; for step in $(SIGNOFF_STEPS); do \

@@ -16,15 +16,24 @@ run = pathlib.Path(args.run)
 reports = [("setup", "func", "SS"), ("hold", "func", "FF"), ("setup", "shift", "SS"), ("hold", "shift", "FF")]
 
 
-# First path of a report: its start and end, the data path from the launch
-# pin on, and the required time and slack
-def first_path(text):
+# Path of least slack in a report: its start and end, the data path from
+# the launch pin on, and the required time and slack
+def worst_path(text):
     lines = text.splitlines()
-    start = next((index for index, line in enumerate(lines) if line.startswith("Startpoint:")), None)
-    if start is None:
+    starts = [index for index, line in enumerate(lines) if line.startswith("Startpoint:")]
+    if not starts:
         raise ValueError("no path")
-    end = next(index for index in range(start, len(lines)) if lines[index].rstrip().endswith(")") and "slack" in lines[index])
-    path = lines[start:end + 1]
+    paths = []
+    for number, start in enumerate(starts):
+        stop = starts[number + 1] if number + 1 < len(starts) else len(lines)
+        path = lines[start:stop]
+        slack = [line for line in path if line.rstrip().endswith(("(MET)", "(VIOLATED)"))]
+        if len(slack) != 1:
+            raise ValueError("path without one slack line")
+        paths.append((float(slack[0].split()[0]), path))
+    slack, path = min(paths, key=lambda item: item[0])
+    end = next(index for index, line in enumerate(path) if line.rstrip().endswith(("(MET)", "(VIOLATED)")))
+    path = path[:end + 1]
     header = [line for line in path[:6] if line.startswith(("Startpoint", "Endpoint", "  ")) and line.strip()]
     arrival = next(index for index, line in enumerate(path) if "data arrival time" in line)
     launch = max(index for index in range(arrival) if "/CLK (" in path[index] or "(in)" in path[index])
@@ -42,7 +51,7 @@ for check, mode, corner in reports:
     if not report.is_file():
         sys.exit(f"path_excerpts: {report} is missing")
     try:
-        excerpt = first_path(report.read_text())
+        excerpt = worst_path(report.read_text())
     except (ValueError, StopIteration):
         sys.exit(f"path_excerpts: no complete path in {report}")
     text += [f"Worst {check} path, {mode}, {corner}", "-" * 40] + excerpt + [""]

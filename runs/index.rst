@@ -51,6 +51,12 @@ dash means the stage did not produce the figure.
    top, 1.5:1     9c430b2    final, GDS            -18.0     -18.0     +12.3      0           0      459         top_route_1p5.rst
    top, strip     800a55f    detailed route        \-        \-        \-         0           0      459         top_route_1p5.rst
    top, strip 2   800a55f    final, GDS            -10.6     -10.6     +13.5      0           0      459         top_route_1p5.rst
+   hub, split     c21caa1    final, GDS            +5.6      0         +7.6       \-          0      \-          hub_slew_split.rst
+   top, hub c21   c21caa1    final, GDS            -40.1     -86.7     +12.3      \-          0      \-          hub_slew_split.rst
+   quad, clean    e7eba39    final, GDS            +93.6     0         +8.0       0           0      3,638       clean_build.rst
+   B1, clean      e7eba39    ECO route             +93.7     0         +8.1       \-          0      3,640       clean_build.rst
+   hub, clean     e7eba39    final, GDS            +7.1      0         +5.2       0           0      12,785      clean_build.rst
+   top, clean     e7eba39    final, GDS            -26.2     -26.2     +11.0      0           0      493         clean_build.rst
    =============  =========  ====================  ========  ========  =========  ==========  =====  ==========  ======================
 
 Area is the standard-cell area after placement, or sign-off's cell area for

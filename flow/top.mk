@@ -105,6 +105,19 @@ $(top_BUILD)/3_pdn.odb: $(top_BUILD)/pdn.sha
 	STAGE_IN=$(top_BUILD)/2_floorplan.odb STAGE_OUT=$@ $(top_STAGE) \
 	    $(OPENROAD) $(FLOW_ROOT)/xbar_top/pdn.tcl > $(top_LOG)/3_pdn.log 2>&1
 
+# The strap check of pdn.tcl must stop the stage on the offset that left the
+# channel rows' first site under a strap (the grid of e7eba39).
+.PHONY: top-pdn-check-case
+top-pdn-check-case: $(top_BUILD)/2_floorplan.odb
+	@mkdir -p $(top_LOG) $(top_BUILD)/check_case
+	STAGE_IN=$(top_BUILD)/2_floorplan.odb STAGE_OUT=$(top_BUILD)/check_case/3_pdn_bad.odb TOP_STRAP_OFFSET=1.0 \
+	    $(top_STAGE) $(OPENROAD) $(FLOW_ROOT)/xbar_top/pdn.tcl > $(top_LOG)/pdn_check_case.log 2>&1 || true
+	@grep -m 3 '^strap check:' $(top_LOG)/pdn_check_case.log
+	@grep -q 'strap check: [0-9]* row ends or partition edges lie under an M7 strap' $(top_LOG)/pdn_check_case.log || \
+	    (echo "top: the strap check did not reject the bad case"; exit 1)
+	@test ! -f $(top_BUILD)/check_case/3_pdn_bad.odb || \
+	    (echo "top: the bad case wrote a database"; exit 1)
+
 $(top_BUILD)/tap.sha: FORCE | $(top_BUILD)/3_pdn.odb
 	$(call content_hash,$(top_BUILD)/3_pdn.odb $(top_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
 	    $(FLOW_ROOT)/tap.tcl)

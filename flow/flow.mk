@@ -190,12 +190,28 @@ $$($(1)_BUILD)/9_eco.odb: $$($(1)_BUILD)/eco.sha
 	LEVEL_VARS=$$($(1)_BUILD)/vars.tcl FLOW_THREADS=$$($(1)_THREADS) CLOCK_SLEW_TARGET_PS=$(CLOCK_SLEW_TARGET_PS) \
 	    OPENROAD='$$(OPENROAD)' sh $(FLOW_ROOT)/repair_passes.sh $$($(1)_BUILD) $(REPAIR_PASSES)
 
-$$($(1)_BUILD)/final.sha: FORCE | $$($(1)_BUILD)/9_eco.odb
+# A level with PORT_ECO = 1 takes the repaired block through the scripted
+# ECO of port_eco.tcl (buffers at the pins of input ports whose nets miss
+# slew) before its final stage; it reads its own extraction of 9_eco.odb.
+$$($(1)_BUILD)/port_eco.sha: FORCE | $$($(1)_BUILD)/9_eco.odb
 	$$(call content_hash,$$($(1)_BUILD)/9_eco.odb $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
+	    $(FLOW_ROOT)/extract.tcl $(FLOW_ROOT)/port_eco.tcl $(PROJECT)/constraints/$(2).sdc $$($(1)_VIEW_INPUTS))
+
+$$($(1)_BUILD)/9_port.odb: $$($(1)_BUILD)/port_eco.sha
+	STAGE_IN=$$($(1)_BUILD)/9_eco.odb STAGE_OUT=$$($(1)_BUILD)/reports/9_port_in.spef $$($(1)_STAGE) \
+	    $$(OPENROAD) $(FLOW_ROOT)/extract.tcl > $$($(1)_LOG)/9_port_extract.log 2>&1
+	STAGE_IN=$$($(1)_BUILD)/9_eco.odb STAGE_OUT=$$@ ECO_SPEF=$$($(1)_BUILD)/reports/9_port_in.spef \
+	    REPORTS=$$($(1)_BUILD)/reports $$($(1)_STAGE) \
+	    $$(OPENROAD) $(FLOW_ROOT)/port_eco.tcl > $$($(1)_LOG)/9_port.log 2>&1
+
+$(1)_FINAL_IN = $$($(1)_BUILD)/$$(if $$(filter 1,$$($(1)_PORT_ECO)),9_port.odb,9_eco.odb)
+
+$$($(1)_BUILD)/final.sha: FORCE | $$($(1)_FINAL_IN)
+	$$(call content_hash,$$($(1)_FINAL_IN) $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
 	    $(FLOW_ROOT)/final.tcl $(PROJECT)/constraints/$(2).sdc $$($(1)_VIEW_INPUTS))
 
 $$($(1)_BUILD)/6_final.odb: $$($(1)_BUILD)/final.sha
-	STAGE_IN=$$($(1)_BUILD)/9_eco.odb STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports $$($(1)_STAGE) \
+	STAGE_IN=$$($(1)_FINAL_IN) STAGE_OUT=$$@ REPORTS=$$($(1)_BUILD)/reports $$($(1)_STAGE) \
 	    $$(OPENROAD) $(FLOW_ROOT)/final.tcl > $$($(1)_LOG)/6_final.log 2>&1
 
 # The flow's stream-out reads the DEF from its own results folder, since the
@@ -210,11 +226,12 @@ $$($(1)_BUILD)/6_final.png: $$($(1)_BUILD)/6_final.odb $(FLOW_ROOT)/picture.py
 	FLOW_HOME=$$(FLOW_HOME) klayout -zz -r $(FLOW_ROOT)/picture.py -rd level_vars=$$($(1)_BUILD)/vars.tcl \
 	    -rd odb_def=$$($(1)_BUILD)/6_final.def -rd out=$$@ -rd size=900 -rd marked="$$($(1)_MARKED)"
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-port-eco $(1)-final
 $(1)-cts:   $$($(1)_BUILD)/7_cts.odb
 $(1)-grt:   $$($(1)_BUILD)/8_grt.odb
 $(1)-route: $$($(1)_BUILD)/9_route.odb
 $(1)-eco:   $$($(1)_BUILD)/9_eco.odb
+$(1)-port-eco: $$($(1)_BUILD)/9_port.odb
 $(1)-final: $$($(1)_BUILD)/6_final.odb $$($(1)_BUILD)/6_final.gds $$($(1)_BUILD)/6_final.png
 
 endef
@@ -252,6 +269,13 @@ hub_GRT_CAP_SCALE = 1.2
 # route a 100 um limit buffered 3,272 nets with 0 overflow, and the landing
 # of read port 4 stayed below the cell density at which its route stalled.
 hub_GRT_MAX_WIRE_LENGTH = 100
+
+# The hub's return data inputs enter on its east edge, and the global
+# route's repair buffered some of them up to 100 um from their pins. In the
+# build of e7eba39 one such net (q2_rtn_data[83], 80 um) read 326.1 ps at
+# sign-off against 320 ps; the repair after routing cannot size the SDC's
+# driving cell or split a port's net, so the hub takes the port ECO stage.
+hub_PORT_ECO = 1
 
 # Cells marked in the placed pictures: the quad's grant loop, the hub's landing
 quad_MARKED = u_arbiter/ u_age/

@@ -37,7 +37,7 @@ define handoff_final
 	for file in 6_final.odb 6_final.v 6_final.spef 6_final.gds; do \
 	    [ -f $$build/$$file ] || stale="$$stale $$file"; \
 	done; \
-	for file in $(addprefix $$build/,6_placed.odb 7_cts.odb 8_grt.odb 9_route.odb 9_eco.odb) $(2); do \
+	for file in $(addprefix $$build/,6_placed.odb 7_cts.odb 8_grt.odb 9_route.odb 9_eco.odb 9_port.odb) $(2); do \
 	    if [ $$file -nt $$build/6_final.odb ]; then stale="$$stale $$file"; fi; \
 	done; \
 	if [ $$build/6_final.odb -nt $$build/6_final.gds ]; then stale="$$stale 6_final.gds"; fi; \

@@ -122,7 +122,9 @@ partitions as well as the strips and channels.
      - M7
      - vertical
      - 0.544 um
-     - 5.4 um for each net, VDD and VSS 0.512 um apart
+     - 5.4 um for each net, VDD and VSS 0.512 um apart; 47 of each, the
+       first VSS strap from x = 1.708 um and the first VDD strap from
+       x = 2.764 um
      - block supply pins
    * - Top
      - M1, M2
@@ -142,6 +144,10 @@ partitions as well as the strips and channels.
      - 0.12 um
      - 5.4 um, 2.16 um over the hub's register files
      - straps, and feed of the macros' M4 supply bars
+
+No M7 strap covers the end of a row or the edge of a partition in part, so
+every rail's via stack and every partition via under a strap is whole; the
+grid stage checks this.
 
 The SoC grid must connect to every M7 strap of both nets, with M8 straps across
 them and V7 vias at each crossing, over the whole height of the block. The

@@ -279,7 +279,29 @@ dict for {name net} $slew_nets {
 }
 puts $report "nets split between their driver and a copy: $split_index of [dict size $slew_nets] with slew misses"
 
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# The setup repair can stop on a net whose global route it cannot rebuild
+# (RSZ-0074: the top of bb8b461 stopped at once on the scan enable's port
+# buffer, whose path the flow times as data and sign-off's modes hold
+# constant). It is then run again without the moves that rebuild routes
+# (buffering and cloning), and if it stops again, the pass goes on to the
+# hold repair without it; either is written in the summary. A run that never
+# meets RSZ-0074 is as before.
+set setup_steps {{} {-skip_buffering -skip_gate_cloning}}
+foreach options $setup_steps {
+    if {![catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose {*}$options} message]} {
+        if {$options ne ""} {
+            puts $report "setup repair ran with $options after RSZ-0074"
+        }
+        break
+    }
+    if {![string match "*RSZ-0074*" $message]} {
+        error $message
+    }
+    puts $report "setup repair [expr {$options eq "" ? "" : "with $options "}]stopped: $message"
+    if {$options eq [lindex $setup_steps end]} {
+        puts $report "setup repair left out in this pass"
+    }
+}
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 
 # Only new and resized cells may move while they are legalized

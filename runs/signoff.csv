@@ -1,4 +1,27 @@
 name,figure,value
+xbar_hub,bench_cycles,23813
+xbar_hub,bench_idle_end_ns,3375.7
+xbar_hub,bench_idle_start_ns,435.7
+xbar_hub,bench_min_stream_rate_pct,99.5
+xbar_hub,bench_rate_circulant_pct,97.3
+xbar_hub,bench_rate_interleaved_10_pct,99.7
+xbar_hub,bench_rate_interleaved_2_pct,99.8
+xbar_hub,bench_rate_interleaved_6_pct,100
+xbar_hub,bench_rate_sequential_pct,99.3
+xbar_hub,bench_workload_end_ns,27977.6
+xbar_hub,bench_workload_start_ns,16217.6
+xbar_hub,cell_area_um2,12785
+xbar_hub,core_area_um2,27553.8
+xbar_hub,die_area_um2,28032.5
+xbar_hub,excepted_endpoints,0
+xbar_hub,exceptions,2
+xbar_hub,hold_slack_ns,0.004739
+xbar_hub,period_ns,1.176
+xbar_hub,power_mw,92.3605
+xbar_hub,setup_slack_ns,0.006868
+xbar_hub,synth_cells,60913
+xbar_hub,timed_endpoints,58696
+xbar_hub,wire_length_um,1.11957e+06
 xbar_quad,cell_area_um2,3637.83
 xbar_quad,core_area_um2,12860.7
 xbar_quad,die_area_um2,13122

@@ -203,7 +203,14 @@ ECO_B1_TOP_ORFS    = $(ORFS) DESIGN_CONFIG=$(abspath $(top_CONFIG)) WORK_HOME=$(
                          QUAD_VIEWS=$(eco_b1_VIEWS) HUB_VIEWS=$(abspath $(hub_BUILD))/views
 ECO_B1_TOP_RESULTS = $(ECO_B1_TOP)/orfs/results/asap7/xbar_top/base
 
-$(ECO_B1_TOP)/6_final.gds: $(ECO_B1_BUILD)/6_final.gds $(eco_b1_VIEW_FILES)
+# The A0 top's database and DEF and the hub's GDS enter by content, so that
+# the chip is streamed again when A0 changes, without a rule that could
+# remake them from here. (Without this, the chip of 498259f was the stream
+# of the earlier A0 top, and its sign-off run was stopped.)
+$(ECO_B1_TOP)/chip.sha: FORCE
+	$(call content_hash,$(top_BUILD)/6_final.odb $(top_BUILD)/6_final.def $(hub_BUILD)/6_final.gds)
+
+$(ECO_B1_TOP)/6_final.gds: $(ECO_B1_BUILD)/6_final.gds $(eco_b1_VIEW_FILES) $(ECO_B1_TOP)/chip.sha
 	@for file in $(top_BUILD)/6_final.odb $(top_BUILD)/6_final.def $(hub_BUILD)/6_final.gds; do \
 	    [ -f $$file ] || { echo "eco-b1: $$file is missing, build A0 first"; exit 1; }; \
 	done

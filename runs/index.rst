@@ -57,6 +57,8 @@ dash means the stage did not produce the figure.
    B1, clean      e7eba39    ECO route             +93.7     0         +8.1       \-          0      3,640       clean_build.rst
    hub, clean     e7eba39    final, GDS            +7.1      0         +5.2       0           0      12,785      clean_build.rst
    top, clean     e7eba39    final, GDS            -26.2     -26.2     +11.0      0           0      493         clean_build.rst
+   hub, port ECO  9b2863d    final, GDS            +7.1      0         +5.2       \-          0      12,785      port_eco_grid.rst
+   top, grid      bec6d9b    final, GDS            -23.4     -23.4     +8.7       0           0      495         port_eco_grid.rst
    =============  =========  ====================  ========  ========  =========  ==========  =====  ==========  ======================
 
 Area is the standard-cell area after placement, or sign-off's cell area for

@@ -107,8 +107,15 @@ def measure(args):
     for level in workload:
         if level not in idle and level not in args.stopped:
             raise InputError(f"{level} has no idle run")
-        if level in idle and idle[level].layout != workload[level].layout:
-            raise InputError(f"{level}: the workload and idle runs are not on the same layout")
+        # The idle run must have read every layout file with the digest that
+        # the workload run read. A whole run may read more (the B1 chip's
+        # [frozen] table reads the A0 top's DEF), an idle run of the power
+        # check alone reads only the database.
+        if level in idle:
+            differing = sorted(name for name, digest in idle[level].layout.items()
+                               if workload[level].layout.get(name) != digest)
+            if differing:
+                raise InputError(f"{level}: the workload and idle runs are not on the same layout ({', '.join(differing)})")
         if level in idle and idle[level].run == workload[level].run:
             raise InputError(f"{level}: the workload and idle runs are both {workload[level].run}")
 

@@ -197,3 +197,60 @@ buffer ``input508`` now drives the hub's pin directly, and the path reads
 sensitive to the top's placement; the cause read at e7eba39 (the hub's clock
 and the top's port registers scale differently between corners) is still
 there.
+
+B1 chip
+-------
+
+The graph's B1 step first started the chip's sign-off on the stream of the
+e7eba39 top, because the chip's stream rule depended only on the B1 quad's
+files; that run was stopped, the rule now hashes the A0 top's database and
+DEF and the hub's GDS (commit 17af659), and the chip was streamed again from
+the top of bec6d9b. Its sign-off run gives SIGNOFF OPEN, with 28 checks
+passed, the frozen table among them (21 of 21: no change to the A0 top's
+netlist, clock tree or placement), DRC (0 markers in its 198 windows) and
+LVS::
+
+    SIGNOFF OPEN xbar_top_b1 (not signed off): 28 passed; open: levels, goals, record
+
+Setup +26.4 ps, hold +8.7 ps, port skew 45.7 ps, IR 0.713% VDD and 0.562%
+VSS. The project's checks on the chip, with the B1 quad's netlist and
+parasitics in place of the A0 quad's:
+
+.. table:: Own checks on the B1 chip
+
+   ==================================  ===================================================  =======
+   Check                               Figure                                               Verdict
+   ==================================  ===================================================  =======
+   Flat timing, slow, func / shift     setup +18.2 / +337.5 ps, hold +8.7 / +8.7 ps         PASS
+   Flat timing, fast, func / shift     setup +212.6 / +741.4 ps, hold +6.8 / +1.1 ps        PASS
+   Clock tree, slow                    insertion 484.1 ps, skew 69.4 ps                     PASS
+   Clock tree, fast                    insertion 310.5 ps, skew 52.6 ps                     PASS
+   IR summed over levels               1.246% VDD (0.713 + 0.533), 1.118% VSS (0.562 +      PASS
+                                       0.556)
+   Idle power                          1.38% (idle 1.05 mW against 76.5 mW)                 PASS
+   ==================================  ===================================================  =======
+
+The flat timing and clock tree ran as ``make flat-timing clock-tree`` with
+``STA_NETLIST_xbar_quad``, ``STA_SPEF_xbar_quad`` and ``STA_VARS_xbar_quad``
+set to ``build/eco_b1`` and ``STA_BUILD=build/sta_checks_b1``; the IR sum as
+``checks/ir_sum.py`` on the runs ``xbar_top_b1``, ``xbar_hub`` and
+``xbar_quad_b1``; idle power as ``checks/idle_power.py`` on those runs and an
+idle run of the chip's power check. The idle check first refused the chip's
+runs as being on different layouts, because the whole run also reads the A0
+top's DEF for its frozen table; it now compares the files that the idle run
+read (commit 73bfc56), and still refuses the A0 workload with the chip's
+idle run. Scan shift through the chip's ports was not run with the B1
+quads; the B1 quad's own chains shift (``make eco-b1-scan-shift``, fefedc6).
+
+Records and hand-off
+--------------------
+
+The hub and the top were run again with ``--record``; the rows are in
+``runs/signoff.csv``. The hub's record run ended SIGNOFF FAIL on one item
+only, the pending row ``xbar_hub:record`` that its own writing made stale,
+and the row was then removed; the top's record row was taken out of the
+list before its run, which ended SIGNOFF OPEN on ``levels`` and ``goals``.
+``make handoff`` at commit 1b18264 collected GDS, LEF, Liberty at three
+corners, netlist, SPEF, both modes' SDC and the routed database of every
+level of both revisions into ``build/handoff``, with the grant-trace reports
+of A0 and B1 (every run equal to its model).

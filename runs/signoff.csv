@@ -47,3 +47,51 @@ xbar_quad_b1,setup_slack_ns,0.098917
 xbar_quad_b1,synth_cells,22399
 xbar_quad_b1,timed_endpoints,19662
 xbar_quad_b1,wire_length_um,248267
+xbar_top,bench_cycles,23813
+xbar_top,bench_idle_end_ns,3375.7
+xbar_top,bench_idle_start_ns,435.7
+xbar_top,bench_min_stream_rate_pct,99.5
+xbar_top,bench_rate_circulant_pct,97.3
+xbar_top,bench_rate_interleaved_10_pct,99.7
+xbar_top,bench_rate_interleaved_2_pct,99.8
+xbar_top,bench_rate_interleaved_6_pct,100
+xbar_top,bench_rate_sequential_pct,99.3
+xbar_top,bench_workload_end_ns,27977.6
+xbar_top,bench_workload_start_ns,16217.6
+xbar_top,cell_area_um2,494.539
+xbar_top,core_area_um2,95268
+xbar_top,die_area_um2,95948.4
+xbar_top,excepted_endpoints,1480
+xbar_top,exceptions,8
+xbar_top,hold_slack_ns,0.008705
+xbar_top,max_delays_ns,1.176
+xbar_top,period_ns,1.176
+xbar_top,power_mw,204.039
+xbar_top,setup_slack_ns,0.026242
+xbar_top,synth_cells,2888
+xbar_top,timed_endpoints,13114
+xbar_top,wire_length_um,85809.9
+xbar_top_b1,bench_cycles,23813
+xbar_top_b1,bench_idle_end_ns,3375.7
+xbar_top_b1,bench_idle_start_ns,435.7
+xbar_top_b1,bench_min_stream_rate_pct,99.5
+xbar_top_b1,bench_rate_circulant_pct,97.8
+xbar_top_b1,bench_rate_interleaved_10_pct,99.7
+xbar_top_b1,bench_rate_interleaved_2_pct,99.8
+xbar_top_b1,bench_rate_interleaved_6_pct,100
+xbar_top_b1,bench_rate_sequential_pct,99.3
+xbar_top_b1,bench_workload_end_ns,27977.6
+xbar_top_b1,bench_workload_start_ns,16217.6
+xbar_top_b1,cell_area_um2,494.539
+xbar_top_b1,core_area_um2,95268
+xbar_top_b1,die_area_um2,95948.4
+xbar_top_b1,excepted_endpoints,1480
+xbar_top_b1,exceptions,8
+xbar_top_b1,hold_slack_ns,0.008705
+xbar_top_b1,max_delays_ns,1.176
+xbar_top_b1,period_ns,1.176
+xbar_top_b1,power_mw,203.859
+xbar_top_b1,setup_slack_ns,0.026357
+xbar_top_b1,synth_cells,2888
+xbar_top_b1,timed_endpoints,13114
+xbar_top_b1,wire_length_um,85809.9

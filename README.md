@@ -12,8 +12,8 @@ The A0 design is in its second pass, on an outline reshaped to 1.5:1. Every leve
 
 - The bank quad and the B1 quad give SIGNOFF PASS, recorded, and pass the release bars.
 - The hub gives SIGNOFF OPEN: every check passes (27) and its record is written, but its die area (28,032 um²) is over the locked goal of 24,570 um². Setup +6.87 ps, hold +4.74 ps, worst data slew 312.9 ps.
-- The top gives SIGNOFF OPEN: 27 checks pass, DRC and LVS among them; the hub's run, the die-area goal (95,948 against 91,680 um²) and, at the time of the run, its record were open. Setup +26.2 ps, hold +8.7 ps, port skew 45.7 ps.
-- The B1 chip: its run on the A0 top of bec6d9b had not ended when this was written; see the table.
+- The top gives SIGNOFF OPEN: 27 checks pass, DRC and LVS among them, and its record is written; the hub's run and the die-area goal (95,948 against 91,680 um²) are open. Setup +26.2 ps, hold +8.7 ps, port skew 45.7 ps.
+- The B1 chip (the frozen A0 top and hub with the B1 quads) gives SIGNOFF OPEN on the same two items, with 28 checks passed, the frozen table among them, and is recorded; the own checks on it pass.
 - Across the hierarchy every own check passes: flat timing at both corners in both modes, the clock budget, scan shift through all 24 chains, four-state after reset, SLVT share, channels, the IR sum and idle power.
 
 The die-area goals were set from the hub's cell area before scan insertion, and the hub at that width did not route; they stand in `signoff/pending` as a misstatement of the requirements. The hub and the top are therefore not SIGNOFF PASS, and **the design is not signed off**. Each figure names its run and commit.
@@ -28,8 +28,8 @@ The table compares the targets with what has been measured.
 | Quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +99.2 ps, hold +8.57 ps, IR 0.475% VDD and 0.500% VSS (recorded; `--release` passes) | `runs/clean_build.rst`, e7eba39 |
 | B1 quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +98.9 ps, hold +8.72 ps, 26 cells added, 0 moved (recorded; `--release` passes) | `runs/clean_build.rst`, e7eba39 |
 | Hub sign-off | SIGNOFF PASS | SIGNOFF OPEN on the die-area goal only: 27 checks pass; setup +6.87 ps, hold +4.74 ps, worst data slew 312.9 ps (at most 320), port skew 21.6 ps, IR 0.533% VDD and 0.556% VSS, DRC, LVS, equivalence; recorded | `runs/port_eco_grid.rst`, 9b2863d |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; setup +26.2 ps, hold +8.7 ps, port skew 45.7 ps, clock-pin slew 52.3 ps, DRC (0 markers), LVS, IR 0.714% VDD and 0.563% VSS; open: the hub's run, the die-area goal, the record | `runs/port_eco_grid.rst`, bec6d9b |
-| B1 chip sign-off | SIGNOFF PASS | not yet judged on the A0 top of bec6d9b (its run was going when this row was written); SIGNOFF FAIL on the A0 top of e7eba39 | `runs/port_eco_grid.rst`, 17af659 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; setup +26.2 ps, hold +8.7 ps, port skew 45.7 ps, clock-pin slew 52.3 ps, DRC (0 markers), LVS, IR 0.714% VDD and 0.563% VSS; open: the hub's run, the die-area goal; recorded | `runs/port_eco_grid.rst`, bec6d9b |
+| B1 chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the frozen table (21 of 21), DRC and LVS among them; setup +26.4 ps, hold +8.7 ps, IR 0.713% VDD and 0.562% VSS; open: the hub's run, the die-area goal; recorded; own checks (flat timing, clock tree, IR sum 1.246% / 1.118%, idle power 1.38%) pass | `runs/port_eco_grid.rst`, 73bfc56 |
 | Outline aspect ratio | near 1.5:1 | 1.47:1 (255.5 x 375.6 um, routed top); first pass 1.31:1 | `runs/top_route_1p5.rst`, 9c430b2 |
 | Die area goals | quad 13,260, hub 24,570, top 91,680 um² | quad 13,122; hub 28,032 (over); top 95,948 (over) | sign-off runs, e7eba39, 9b2863d, bec6d9b |
 | Grant loop slack, quad, slow | at least 25 ps (B1 reserve) | +226.0 ps A0, +226.3 ps B1 | quad final report and B1 ECO, e7eba39 |
@@ -49,7 +49,7 @@ The table compares the targets with what has been measured.
 | Quad cells | about 20,000 | 22,339 synthesized, 25,082 placed | quad sign-off, 13e3871 |
 | Hub cells | about 22,000 (plan 34,000) | 60,913 synthesized, 74,942 placed and routed | hub sign-off, 3619328 |
 
-CI (`bash .ci/run`) passed all 21 steps in a fresh clone with an empty HOME at commit afdc3e4 (27 min 54 s wall, beside the top's flow and sign-off runs). Later commits change the Makefile's sign-off steps, which CI does not run, records, the pending list and this file.
+CI (`bash .ci/run`) passed all 23 steps in a fresh clone with an empty HOME at commit 1b18264 (39 min 51 s wall, beside sign-off runs); a run at 73bfc56, the last change to code or checks, was going when this was written. Later commits change records, the pending list and this file.
 
 ## RTL freeze
 
@@ -69,12 +69,13 @@ Closed in this state:
 - The top: every check of its own passes, DRC among them. The grid's straps no longer cover a row end or partition edge in part (the cause of the 70 M5.W.3 markers), and the grid stage checks this (seen to stop the grid of e7eba39).
 - The repair after routing: passes on fresh extraction, split of long buffer-driven nets that still miss slew, and a setup repair that goes on without buffering when it cannot rebuild a net's global route (RSZ-0074).
 - Across the routed hierarchy of bec6d9b: flat timing at both corners in both modes, insertion and skew within the clock budget, scan shift through all 24 chains (the top's 16 through its ports), four-state after reset on the final netlists, SLVT share, channel widths, the IR sum over the levels and the idle power.
-- Hand-off views by `make handoff` for the quads of both revisions; the integration notes.
+- Hand-off views by `make handoff` for every level of both revisions, with the grant-trace report of each revision (collected at 1b18264 into `build/handoff`); the integration notes, with the top's strap positions.
+- The B1 chip: the frozen A0 top and hub with the B1 quads, streamed again whenever the A0 top changes; all its checks but the hub's run and the die-area goal pass, and the own checks on it pass (`runs/port_eco_grid.rst`).
 
 Open:
 - The die-area goals of the hub and the top, a misstatement of the requirements (see `signoff/pending`). With them the hub's and the top's runs are SIGNOFF OPEN and not PASS, and the top's and the B1 chip's `levels` check reads the hub's run as not passed.
 - This state, with the hub's port ECO and the top's new grid, has not been built from an empty folder by `make signoff`; the hub's and the quad's repairs after routing were made with the `timing_eco.tcl` of 9b2863d and were not run again for bec6d9b's change to it, which alters only a run that stops on RSZ-0074.
-- Release 1.0 (no level but the quads passes the release bars); the B1 chip (see the table).
+- Release 1.0 (no level but the quads passes the release bars).
 - Items listed in `signoff/pending`.
 - Weaknesses: one mutant of the top survives (`rtl/top_reg_front.v:50`, `~acknowledge` stuck at 1 in `u_reg_front.start`); a scratch proof (SymbiYosys, PDR, not part of the repository) found it equivalent at every output for any host that keeps the register-port protocol of the interface document, and a mismatch at step 4 without those host rules, so no port can show it to a bench that keeps the protocol. 14 cells in the hub's address generators drive outputs that the hub leaves open. The routed hub of 3619328 held 5,021 hold buffers, 2,940 of them driving scan inputs (not counted since). The repair after routing times the nets that its electrical repair adds without parasitics and relies on its next pass. The top's setup repair after routing cannot act on `scan_en` (RSZ-0074 in every pass of bec6d9b), so the flow's own report keeps -23.4 ps on that path, which sign-off's modes hold constant. The flat fast/shift hold margin is 1.1 ps and rests on the top's placement (at e7eba39 a hold buffer on `ing_wr_valid` made it -3.0 ps); the hub's clock and the top's port registers still scale differently between corners. The top's DRC ran on 198 of 988 windows, as the sign-off draws them.
 

@@ -254,3 +254,16 @@ list before its run, which ended SIGNOFF OPEN on ``levels`` and ``goals``.
 corners, netlist, SPEF, both modes' SDC and the routed database of every
 level of both revisions into ``build/handoff``, with the grant-trace reports
 of A0 and B1 (every run equal to its model).
+
+Repair after routing with the new fallback
+------------------------------------------
+
+The fallback of bec6d9b changes ``timing_eco.tcl``, which the quad's and the
+hub's repairs after routing read. The quad's repair was run again from its
+routed database with the committed file, in a scratch folder at its pinned 4
+threads (3,794 s, 12.9 GB, beside other runs): the summaries of its three
+passes and the databases of every pass, ``9_eco.odb`` included, are
+byte-identical to those of the build of e7eba39. Its content hash was then
+renewed in the build. The hub's repair (about 1.5 hours at 37 GB) was not
+run again in this session, so its stage hash still names the file of
+9b2863d, and the next make of the hub reruns it.

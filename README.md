@@ -74,7 +74,7 @@ Closed in this state:
 
 Open:
 - The die-area goals of the hub and the top, a misstatement of the requirements (see `signoff/pending`). With them the hub's and the top's runs are SIGNOFF OPEN and not PASS, and the top's and the B1 chip's `levels` check reads the hub's run as not passed.
-- This state, with the hub's port ECO and the top's new grid, has not been built from an empty folder by `make signoff`; the hub's and the quad's repairs after routing were made with the `timing_eco.tcl` of 9b2863d and were not run again for bec6d9b's change to it, which alters only a run that stops on RSZ-0074.
+- This state, with the hub's port ECO and the top's new grid, has not been built from an empty folder by `make signoff`. The hub's repair after routing was made with the `timing_eco.tcl` of 9b2863d and was not run again for bec6d9b's change to it; the quad's, run again with the new file, gave byte-identical databases (`runs/port_eco_grid.rst`).
 - Release 1.0 (no level but the quads passes the release bars).
 - Items listed in `signoff/pending`.
 - Weaknesses: one mutant of the top survives (`rtl/top_reg_front.v:50`, `~acknowledge` stuck at 1 in `u_reg_front.start`); a scratch proof (SymbiYosys, PDR, not part of the repository) found it equivalent at every output for any host that keeps the register-port protocol of the interface document, and a mismatch at step 4 without those host rules, so no port can show it to a bench that keeps the protocol. 14 cells in the hub's address generators drive outputs that the hub leaves open. The routed hub of 3619328 held 5,021 hold buffers, 2,940 of them driving scan inputs (not counted since). The repair after routing times the nets that its electrical repair adds without parasitics and relies on its next pass. The top's setup repair after routing cannot act on `scan_en` (RSZ-0074 in every pass of bec6d9b), so the flow's own report keeps -23.4 ps on that path, which sign-off's modes hold constant. The flat fast/shift hold margin is 1.1 ps and rests on the top's placement (at e7eba39 a hold buffer on `ing_wr_valid` made it -3.0 ps); the hub's clock and the top's port registers still scale differently between corners. The top's DRC ran on 198 of 988 windows, as the sign-off draws them.

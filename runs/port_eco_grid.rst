@@ -265,5 +265,5 @@ threads (3,794 s, 12.9 GB, beside other runs): the summaries of its three
 passes and the databases of every pass, ``9_eco.odb`` included, are
 byte-identical to those of the build of e7eba39. Its content hash was then
 renewed in the build. The hub's repair (about 1.5 hours at 37 GB) was not
-run again in this session, so its stage hash still names the file of
+run again, so its stage hash still names the file of
 9b2863d, and the next make of the hub reruns it.

@@ -141,7 +141,9 @@ signoff-xbar_hub: hub-final
 signoff-xbar_top: signoff-top-flow signoff-xbar_quad signoff-xbar_hub
 	$(call signoff_step,$@,signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/xbar_top)
 
-signoff-xbar_quad_b1: quad-final
+# The B1 quad waits for the hub's route and repair, which hold 37 GB and
+# were killed for memory when its sign-off ran beside them
+signoff-xbar_quad_b1: quad-final | hub-final
 	$(call signoff_step,$@,$(MAKE) --no-print-directory eco-b1 && $(MAKE) --no-print-directory eco-b1-signoff)
 
 signoff-xbar_top_b1: signoff-top-flow signoff-xbar_quad_b1 signoff-xbar_top signoff-run-checks

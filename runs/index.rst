@@ -59,6 +59,9 @@ dash means the stage did not produce the figure.
    top, clean     e7eba39    final, GDS            -26.2     -26.2     +11.0      0           0      493         clean_build.rst
    hub, port ECO  9b2863d    final, GDS            +7.1      0         +5.2       \-          0      12,785      port_eco_grid.rst
    top, grid      bec6d9b    final, GDS            -23.4     -23.4     +8.7       0           0      495         port_eco_grid.rst
+   quad, rebuild  944bf9e    final, GDS            +93.6     0         +8.0       0           0      3,638       rebuild.rst
+   B1, rebuild    944bf9e    ECO route             +93.7     0         +8.1       \-          0      3,640       rebuild.rst
+   hub, rebuild   944bf9e    final, GDS            +7.1      0         +5.2       0           0      12,785      rebuild.rst
    =============  =========  ====================  ========  ========  =========  ==========  =====  ==========  ======================
 
 Area is the standard-cell area after placement, or sign-off's cell area for

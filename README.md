@@ -8,7 +8,7 @@ Atacamite-XBAR is the detector-decoder LLR crossbar of a hard-disk read-channel 
 
 ## Status
 
-The A0 design is in its second pass, on an outline reshaped to 1.5:1. Every level was built from an empty build folder by `make -j2 signoff` at commit e7eba39 (`runs/clean_build.rst`). On that build the hub then took a new port ECO stage from its repaired database (commit 9b2863d), and the top ran again from its floorplan on a grid with a new strap offset (commits bb8b461 to bec6d9b, `runs/port_eco_grid.rst`). The figures below come from those runs; this state has not been rebuilt from an empty folder as a whole.
+The A0 design is in its second pass, on an outline reshaped to 1.5:1. Every level was built from an empty build folder by `make -j2 signoff` at commit e7eba39 (`runs/clean_build.rst`). On that build the hub then took a new port ECO stage from its repaired database (commit 9b2863d), and the top ran again from its floorplan on a grid with a new strap offset (commits bb8b461 to bec6d9b, `runs/port_eco_grid.rst`). The figures below come from those runs. A second build from an empty folder at commit 944bf9e (`runs/rebuild.rst`) gave byte-identical databases for the quad, the B1 quad and the hub through its final stage, and the same two quad sign-offs; it was stopped there, so the hub's and the top's sign-off runs and the top's flow of this state have not been rebuilt from an empty folder.
 
 - The bank quad and the B1 quad give SIGNOFF PASS, recorded, and pass the release bars.
 - The hub gives SIGNOFF OPEN: every check passes (27) and its record is written, but its die area (28,032 um²) is over the locked goal of 24,570 um². Setup +6.87 ps, hold +4.74 ps, worst data slew 312.9 ps.
@@ -67,6 +67,7 @@ Closed in this state:
 - The B1 ECO: a script that finds its objects by query, 26 cells on the routed quad, a count of changed cells, equivalence with the patched RTL, scan shift, SIGNOFF PASS of the B1 quad, recorded, and the release bars pass.
 - The hub: every check of its sign-off passes and its figures are recorded. The last slew miss, an input port whose first load sat 80 um from its pin, is closed by the port ECO stage (`flow/port_eco.tcl`), which buffers such a port beside its pin.
 - The top: every check of its own passes, DRC among them. The grid's straps no longer cover a row end or partition edge in part (the cause of the 70 M5.W.3 markers), and the grid stage checks this (seen to stop the grid of e7eba39).
+- A second build from an empty folder through the hub's final stage: the quad, the B1 quad and the hub, with the hub's repair after routing under the `timing_eco.tcl` of bec6d9b, equal the databases of the earlier build byte for byte, and the quad and B1 quad sign-offs give the recorded figures (`runs/rebuild.rst`).
 - The repair after routing: passes on fresh extraction, split of long buffer-driven nets that still miss slew, and a setup repair that goes on without buffering when it cannot rebuild a net's global route (RSZ-0074).
 - Across the routed hierarchy of bec6d9b: flat timing at both corners in both modes, insertion and skew within the clock budget, scan shift through all 24 chains (the top's 16 through its ports), four-state after reset on the final netlists, SLVT share, channel widths, the IR sum over the levels and the idle power.
 - Hand-off views by `make handoff` for every level of both revisions, with the grant-trace report of each revision (collected at 1b18264 into `build/handoff`); the integration notes, with the top's strap positions.
@@ -74,7 +75,7 @@ Closed in this state:
 
 Open:
 - The die-area goals of the hub and the top, a misstatement of the requirements (see `signoff/pending`). With them the hub's and the top's runs are SIGNOFF OPEN and not PASS, and the top's and the B1 chip's `levels` check reads the hub's run as not passed.
-- This state, with the hub's port ECO and the top's new grid, has not been built from an empty folder by `make signoff`. The hub's repair after routing was made with the `timing_eco.tcl` of 9b2863d and was not run again for bec6d9b's change to it; the quad's, run again with the new file, gave byte-identical databases (`runs/port_eco_grid.rst`).
+- The rest of the second build from an empty folder (`runs/rebuild.rst`): the hub's sign-off run, the top's flow, the top's and the B1 chip's sign-off runs and the own checks. Its steps so far reproduced every database of the earlier build; the graph takes up the remaining steps in that folder with `make -j2 signoff -o signoff-xbar_quad -o signoff-xbar_quad_b1`.
 - Release 1.0 (no level but the quads passes the release bars).
 - Items listed in `signoff/pending`.
 - Weaknesses: one mutant of the top survives (`rtl/top_reg_front.v:50`, `~acknowledge` stuck at 1 in `u_reg_front.start`); a scratch proof (SymbiYosys, PDR, not part of the repository) found it equivalent at every output for any host that keeps the register-port protocol of the interface document, and a mismatch at step 4 without those host rules, so no port can show it to a bench that keeps the protocol. 14 cells in the hub's address generators drive outputs that the hub leaves open. The routed hub of 3619328 held 5,021 hold buffers, 2,940 of them driving scan inputs (not counted since). The repair after routing times the nets that its electrical repair adds without parasitics and relies on its next pass. The top's setup repair after routing cannot act on `scan_en` (RSZ-0074 in every pass of bec6d9b), so the flow's own report keeps -23.4 ps on that path, which sign-off's modes hold constant. The flat fast/shift hold margin is 1.1 ps and rests on the top's placement (at e7eba39 a hold buffer on `ing_wr_valid` made it -3.0 ps); the hub's clock and the top's port registers still scale differently between corners. The top's DRC ran on 198 of 988 windows, as the sign-off draws them.

@@ -49,7 +49,7 @@ The table compares the targets with what has been measured.
 | Quad cells | about 20,000 | 22,339 synthesized, 25,082 placed | quad sign-off, 13e3871 |
 | Hub cells | about 22,000 (plan 34,000) | 60,913 synthesized, 74,942 placed and routed | hub sign-off, 3619328 |
 
-CI (`bash .ci/run`) passed all 23 steps in a fresh clone with an empty HOME at commit 73bfc56, the last change to code or checks (32 min 12 s wall, partly beside another run), and at 1b18264 (39 min 51 s). The two new steps run the top's grid with its strap check and the check's bad case. Later commits change records, the pending list, this file and, in 046bc19, only the order of two steps of the sign-off graph; CI was not run on them.
+CI (`bash .ci/run`) passed all 23 steps in a fresh clone with an empty HOME at commit 76178fb, which includes the sign-off graph's ordering change of 046bc19 (37 min 13 s wall, beside the hub's sign-off run and the top's flow of a second build). It passed before at 73bfc56 (32 min 12 s) and 1b18264 (39 min 51 s).
 
 ## RTL freeze
 

@@ -103,14 +103,15 @@ ci:
 # sign-off beside the top's flow, and the checks on the final netlists
 # beside the top's sign-off. The top's run and the B1 chip's each hold about
 # 22 GB, so the chip's run waits for the top's run and for the checks that
-# read it. A sign-off step keeps its exit status and wall time in
+# read it. The own checks on the B1 chip read the chip's run, so they come
+# last. A sign-off step keeps its exit status and wall time in
 # build/signoff/status and never stops the others; the target fails after
 # the last step if any step failed. A flow stage that fails stops only the
 # steps that need it (with -k the others still run).
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_STATUS  = build/signoff/status
 SIGNOFF_STEPS   = signoff-xbar_quad signoff-xbar_hub signoff-xbar_top signoff-xbar_quad_b1 \
-                  signoff-xbar_top_b1 signoff-netlist-checks signoff-run-checks
+                  signoff-xbar_top_b1 signoff-netlist-checks signoff-run-checks signoff-b1-checks
 NETLIST_CHECKS  = flat-timing clock-tree scan-shift four-state four-state-netlist check-slvt check-channels
 RUN_CHECKS      = check-ir check-idle-power
 
@@ -148,6 +149,9 @@ signoff-xbar_quad_b1: quad-final | hub-final
 
 signoff-xbar_top_b1: signoff-top-flow signoff-xbar_quad_b1 signoff-xbar_top signoff-run-checks
 	$(call signoff_step,$@,$(MAKE) --no-print-directory eco-b1-chip-signoff)
+
+signoff-b1-checks: signoff-xbar_top_b1 signoff-run-checks
+	$(call signoff_step,$@,$(MAKE) --no-print-directory eco-b1-chip-checks)
 
 # Every check runs, and the step fails if any failed
 signoff-netlist-checks: signoff-top-flow

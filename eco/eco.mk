@@ -11,13 +11,14 @@ ECO_B1_BUILD ?= $(PROJECT)/build/eco_b1
 ECO_B1_BASE  ?= $(quad_BUILD)/6_final.odb
 ECO_B1_VARS  ?= $(dir $(abspath $(ECO_B1_BASE)))vars.tcl
 
-ECO_B1_PATCHES = $(ECO_B1)/quad_b1.patch $(ECO_B1)/quad_tb_b1.patch
+ECO_B1_PATCHES = $(ECO_B1)/quad_b1.patch $(ECO_B1)/quad_tb_b1.patch $(ECO_B1)/xbar_tb_b1.patch
 ECO_B1_TREE    = $(ECO_B1_BUILD)/tree
 ECO_B1_LOG     = $(ECO_B1_BUILD)/logs
 ECO_B1_STAGE   = LEVEL_VARS=$(ECO_B1_VARS) FLOW_THREADS=$(quad_THREADS) $(TIMED)
 
 .PHONY: eco-b1 eco-b1-synth eco-b1-trace eco-b1-trace-case eco-b1-equiv eco-b1-equiv-case
 .PHONY: eco-b1-count eco-b1-count-case eco-b1-scan-shift eco-b1-gds eco-b1-chip eco-b1-signoff eco-b1-chip-signoff
+.PHONY: eco-b1-chip-checks eco-b1-chip-timing eco-b1-chip-scan-shift eco-b1-chip-ir eco-b1-chip-idle-power
 
 # ----------------------------------------------------------------------------
 # Source copies
@@ -240,6 +241,53 @@ eco-b1-signoff: $(ECO_B1_BUILD)/6_final.gds $(ECO_B1_BUILD)/1_synth.v $(ECO_B1_T
 
 eco-b1-chip-signoff: $(ECO_B1_TOP)/6_final.gds
 	signoff run signoff/xbar_top_b1.toml -D eco_build=$(ECO_B1_FOLDER) --out build/signoff/xbar_top_b1
+
+# ----------------------------------------------------------------------------
+# Own checks on the B1 chip
+# ----------------------------------------------------------------------------
+
+# The A0 top and hub with the B1 quad's netlist, parasitics, chains and
+# runs in place of the A0 quad's. Every check runs, and the target fails
+# after the last one if any failed.
+ECO_B1_CHIP_CHECKS = $(PROJECT)/build/checks_b1
+ECO_B1_CHIP_STA    = STA_NETLIST_xbar_quad=$(ECO_B1_BUILD)/6_final.v STA_SPEF_xbar_quad=$(ECO_B1_BUILD)/6_final.spef \
+                     STA_VARS_xbar_quad=$(ECO_B1_BUILD)/vars.tcl STA_BUILD=$(ECO_B1_CHIP_CHECKS)/sta
+
+eco-b1-chip-checks:
+	@failed=0; \
+	for check in eco-b1-chip-timing eco-b1-chip-scan-shift eco-b1-chip-ir eco-b1-chip-idle-power; do \
+	    $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+eco-b1-chip-timing: $(ECO_B1_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory flat-timing clock-tree $(ECO_B1_CHIP_STA)
+
+# The harness reads build/LEVEL of its own checkout, as for the quad above
+eco-b1-chip-scan-shift: $(ECO_B1_BUILD)/6_final.odb
+	rm -rf $(ECO_B1_CHIP_CHECKS)/scan_root
+	mkdir -p $(ECO_B1_CHIP_CHECKS)/scan_root/tests
+	cp -r $(PROJECT)/tests/scan $(ECO_B1_CHIP_CHECKS)/scan_root/tests/
+	cp -r $(PROJECT)/sim $(ECO_B1_CHIP_CHECKS)/scan_root/
+	for level in xbar_top xbar_hub xbar_quad; do mkdir -p $(ECO_B1_CHIP_CHECKS)/scan_root/build/$$level; done
+	cp $(addprefix $(PROJECT)/build/xbar_top/,6_final.v scan_chains.txt vars.tcl) $(ECO_B1_CHIP_CHECKS)/scan_root/build/xbar_top/
+	cp $(addprefix $(PROJECT)/build/xbar_hub/,6_final.v scan_chains.txt vars.tcl) $(ECO_B1_CHIP_CHECKS)/scan_root/build/xbar_hub/
+	cp $(addprefix $(ECO_B1_BUILD)/,6_final.v scan_chains.txt vars.tcl) $(ECO_B1_CHIP_CHECKS)/scan_root/build/xbar_quad/
+	bash $(ECO_B1_CHIP_CHECKS)/scan_root/tests/scan/run_scan_shift.sh xbar_top $(ECO_B1_CHIP_CHECKS)/scan_shift
+
+eco-b1-chip-ir:
+	python3 $(CHECKS_ROOT)/ir_sum.py $(CHECKS_SIGNOFF)/xbar_top_b1 $(CHECKS_SIGNOFF)/xbar_hub $(CHECKS_SIGNOFF)/xbar_quad_b1
+
+# The hub is the A0 hub, so its idle run is the one of check-idle-power
+eco-b1-chip-idle-power:
+	@mkdir -p $(ECO_B1_CHIP_CHECKS)/power
+	@(cd $(PROJECT) && signoff run signoff/xbar_top_b1.toml --only power -j 2 $(CHECKS_IDLE) -D eco_build=$(ECO_B1_FOLDER) \
+	    --out $(ECO_B1_CHIP_CHECKS)/power/xbar_top_b1.idle > $(ECO_B1_CHIP_CHECKS)/power/xbar_top_b1.idle.log 2>&1); \
+	tail -n 1 $(ECO_B1_CHIP_CHECKS)/power/xbar_top_b1.idle.log
+	@python3 $(CHECKS_ROOT)/idle_power.py \
+	    --workload $(CHECKS_SIGNOFF)/xbar_top_b1 $(CHECKS_SIGNOFF)/xbar_hub $(CHECKS_SIGNOFF)/xbar_quad_b1 \
+	    --idle $(ECO_B1_CHIP_CHECKS)/power/xbar_top_b1.idle $(CHECKS_POWER)/xbar_hub.idle \
+	    --stopped xbar_quad
 
 # ----------------------------------------------------------------------------
 # Bad cases of the A0 trace comparison and of the B1 wait check

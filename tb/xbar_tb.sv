@@ -39,6 +39,7 @@ module xbar_tb;
   localparam real RESET_MIN_NS   = 40.0;
   localparam real REG_PERIOD     = 10.0;
   localparam int  RATE_TARGET    = (DEPTH >= 4) ? 90 : 85;
+  localparam int  HELD_MINIMUM   = 24;
 
   // Arrays of queues have a power-of-two size, because Verilator 5.046 drops
   // pushes to an element of a queue array whose bound check is not a mask.
@@ -496,6 +497,7 @@ module xbar_tb;
   int        last_accept_edge [STREAMS];
   int        last_wait        [STREAMS];
   int        max_wait         [STREAMS];
+  int        held_edges       [STREAMS];
   int        responses        [LANES];
   int        last_latency     [LANES];
   int        max_latency      [LANES];
@@ -749,7 +751,8 @@ module xbar_tb;
         end
         accept(r);
         accepted_now[r] = 1'b1;
-      end
+      end else if (sample_valid[r] && !dead)
+        held_edges[r]++;
   endfunction
 
   // Inputs change only here, away from the clock edge
@@ -2623,6 +2626,40 @@ module xbar_tb;
     /* verilator unroll_disable */
     for (int r = 0; r < STREAMS; r++)
       set_stream(r, 0, 0, 0);
+
+    // Every stream on one bank, so each writer runs out of credits and is
+    // held at its port with its next beat presented. The ingest sends three
+    // times as many beats, because the B1 override serves it ahead of the
+    // others and only a longer burst holds it at its port there.
+    /* verilator unroll_disable */
+    for (int quad = 0; quad < 4; quad++) begin
+      /* verilator unroll_disable */
+      for (int r = 0; r < STREAMS; r++)
+        held_edges[r] = 0;
+      /* verilator unroll_disable */
+      for (int k = 0; k < 48; k++)
+        for (int r = 0; r < STREAMS; r++)
+          if (is_reader(r) && k < 16)
+            push_read(r, address_for(quad, quad, (5 * r + k) % 64));
+          else if (!is_reader(r) && (r == 12 || k < 16)) begin
+            a = address_for(quad, quad, 64 + 16 * writer_of(r) + k);
+            push_write(r, a, pattern(200 + 16 * quad + k, a));
+          end
+      drain(2000);
+      $display("rewrite: quad %0d, writers held at their ports for %0d, %0d, %0d, %0d and %0d edges", quad,
+               held_edges[2], held_edges[5], held_edges[8], held_edges[11], held_edges[12]);
+      /* verilator unroll_disable */
+      for (int w = 0; w < WRITERS; w++)
+        if (held_edges[writer_stream[w]] < HELD_MINIMUM)
+          fail($sformatf("stream %0d held with a beat waiting for %0d edges only (at least %0d wanted)",
+                         writer_stream[w], held_edges[writer_stream[w]], HELD_MINIMUM));
+
+      // each beat read back from its own word
+      /* verilator unroll_disable */
+      for (int k = 0; k < 16 * (WRITERS - 1) + 48; k++)
+        push_read(lane_stream[k % LANES], address_for(quad, quad, 64 + k));
+      drain(600);
+    end
   endtask
 
   // ==========================================================================
@@ -2656,6 +2693,7 @@ module xbar_tb;
       accepts[r]          = 0;
       last_accept_edge[r] = 0;
       max_wait[r]         = 0;
+      held_edges[r]       = 0;
     end
     /* verilator unroll_disable */
     for (int l = 0; l < LANES; l++) begin

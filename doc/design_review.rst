@@ -180,5 +180,15 @@ The cases below were found while the models, RTL and benches were written.
      - The bench takes a read that waits in the port stages across a schedule-table rewrite as using the new entry only if it was accepted after the write started, while the interface lets any read accepted before the acknowledge use either entry.
      - Open in the bench: with today's pacing no read waits that long, so no run is affected. Writes already take either entry.
      - ``xbar_tb +test=schedule``
+   * - N8
+     - low
+     - On B1 the override drains the ingest queue, so no top run holds the ingest at its port with head and skid full, and a skid that takes the port while not ready survives the B1 chip's bench.
+     - ``rewrite`` ends with a burst per quad that holds every writer at its port for at least 24 edges with a beat of distinct data waiting, and reads every word back.
+     - ``xbar_tb +test=rewrite``
+   * - N9
+     - low
+     - The top bench checks data only, so a B1 flag stuck on survives the B1 chip's bench.
+     - The B1 bench's fence run sends an older read against two and then three ingest writes of the same word, and expects the old and then the new word.
+     - ``xbar_tb +test=fence`` (B1)
 
 No requirement was eased by these reviews.

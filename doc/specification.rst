@@ -778,7 +778,11 @@ three do, and the cycles in which it sets and clears), b1_override (four
 ingest writes pass an older head of each of requesters 0 to 11 for 3 cycles)
 and b1_wait (sustained ingest traffic against every other requester on one
 bank, then on all). In every B1 quad run the testbench fails if an oldest head
-loses its bank to the override in more than 3 cycles in a row.
+loses its bank to the override in more than 3 cycles in a row. The top
+testbench's fence run adds eight B1 cases, two per quad. An older read of a
+word waits at a bank held busy by other reads while the ingest writes that
+word, and the read must return the old word after two ingest writes and the
+new one after three.
 
 The results of the B1 runs are listed below.
 
@@ -787,7 +791,7 @@ The results of the B1 runs are listed below.
    ================================================================  ============================
    Check                                                             Result
    ================================================================  ============================
-   Grant traces of 12 top and 11 quad runs against the B1 model      equal, 2,669 override grants
+   Grant traces of 12 top and 11 quad runs against the B1 model      equal, 2,865 override grants
    Grant traces of 12 top and 8 quad runs against the A0 model       equal
    A0 comparison on the B1 sources                                   rejected
    B1 comparison on the A0 sources                                   rejected

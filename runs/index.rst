@@ -62,6 +62,7 @@ dash means the stage did not produce the figure.
    quad, rebuild  944bf9e    final, GDS            +93.6     0         +8.0       0           0      3,638       rebuild.rst
    B1, rebuild    944bf9e    ECO route             +93.7     0         +8.1       \-          0      3,640       rebuild.rst
    hub, rebuild   944bf9e    final, GDS            +7.1      0         +5.2       0           0      12,785      rebuild.rst
+   top, rebuild   046bc19    final, GDS            -23.4     -23.4     +8.7       0           0      495         rebuild.rst
    =============  =========  ====================  ========  ========  =========  ==========  =====  ==========  ======================
 
 Area is the standard-cell area after placement, or sign-off's cell area for

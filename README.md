@@ -49,7 +49,7 @@ The table compares the targets with what has been measured.
 | Quad cells | about 20,000 | 22,339 synthesized, 25,082 placed | quad sign-off, 13e3871 |
 | Hub cells | about 22,000 (plan 34,000) | 60,913 synthesized, 74,942 placed and routed | hub sign-off, 3619328 |
 
-CI (`bash .ci/run`) passed all 23 steps in a fresh clone with an empty HOME at commit 76178fb, which includes the sign-off graph's ordering change of 046bc19 (37 min 13 s wall, beside the hub's sign-off run and the top's flow of a second build). It passed before at 73bfc56 (32 min 12 s) and 1b18264 (39 min 51 s).
+CI (`bash .ci/run`) passed all 23 steps in a fresh clone with an empty HOME at commit d9c0772, which holds the bench tests and the graph step of 3050a9d (36 min 52 s wall). It passed before at 76178fb (37 min 13 s), 73bfc56 (32 min 12 s) and 1b18264 (39 min 51 s). Later commits change only this file and records.
 
 ## RTL freeze
 
@@ -70,12 +70,12 @@ Closed in this state:
 - The own checks on the B1 chip (flat timing, clock tree, scan shift through the chip's ports, IR sum, idle power) as the graph's last step, and two bench tests that catch the mutants that the B1 chip's run had left alive: a write port's skid taking a held beat, and the B1 flag stuck on (`runs/b1_chip_checks.rst`).
 - The repair after routing: passes on fresh extraction, split of long buffer-driven nets that still miss slew, and a setup repair that goes on without buffering when it cannot rebuild a net's global route (RSZ-0074).
 - Across the routed hierarchy of bec6d9b: flat timing at both corners in both modes, insertion and skew within the clock budget, scan shift through all 24 chains (the top's 16 through its ports), four-state after reset on the final netlists, SLVT share, channel widths, the IR sum over the levels and the idle power.
-- Hand-off views by `make handoff` for every level of both revisions, with the grant-trace report of each revision (collected at 1b18264 into `build/handoff`); the integration notes, with the top's strap positions.
+- Hand-off views by `make handoff` for every level of both revisions, with the grant-trace report of each revision (collected at d9c0772 into `build/handoff` in 144 s, every A0 and B1 trace equal to its model); the integration notes, with the top's strap positions.
 - The B1 chip: the frozen A0 top and hub with the B1 quads, streamed again whenever the A0 top changes; all its checks but the hub's run and the die-area goal pass, and the own checks on it pass (`runs/port_eco_grid.rst`).
 
 Open:
 - The die-area goals of the hub and the top, a misstatement of the requirements (see `signoff/pending`). With them the hub's and the top's runs are SIGNOFF OPEN and not PASS, and the top's and the B1 chip's `levels` check reads the hub's run as not passed.
-- The whole sign-off runs of the hub, the top and the B1 chip predate the bench tests of 3050a9d; their function checks ran again on the new bench with runs of their own (`runs/b1_chip_checks.rst`). CI has not run on 3050a9d.
+- The whole sign-off runs of the hub, the top and the B1 chip predate the bench tests of 3050a9d; their function checks ran again on the new bench with runs of their own (`runs/b1_chip_checks.rst`).
 - Release 1.0 (no level but the quads passes the release bars).
 - Items listed in `signoff/pending`.
 - Weaknesses: one mutant of the top survives (`rtl/top_reg_front.v:50`, `~acknowledge` stuck at 1 in `u_reg_front.start`); a scratch proof (SymbiYosys, PDR, not part of the repository) found it equivalent at every output for any host that keeps the register-port protocol of the interface document, and a mismatch at step 4 without those host rules, so no port can show it to a bench that keeps the protocol. 14 cells in the hub's address generators drive outputs that the hub leaves open. The routed hub of 3619328 held 5,021 hold buffers, 2,940 of them driving scan inputs (not counted since). The repair after routing times the nets that its electrical repair adds without parasitics and relies on its next pass. The top's setup repair after routing cannot act on `scan_en` (RSZ-0074 in every pass of bec6d9b), so the flow's own report keeps -23.4 ps on that path, which sign-off's modes hold constant. The flat fast/shift hold margin is 1.1 ps and rests on the top's placement (at e7eba39 a hold buffer on `ing_wr_valid` made it -3.0 ps); the hub's clock and the top's port registers still scale differently between corners. The top's DRC ran on 198 of 988 windows, as the sign-off draws them. The top's detailed placement mirrored two repeaters of the west strip differently in the second build; the clock tree stage gives them the same orientation, and every later database is equal. The new `rewrite` burst holds the B1 ingest at its port for 42 edges per quad against the 24 it requires, and the B1 `fence` cases rely on a busy bank keeping the older read waiting until the override can start.

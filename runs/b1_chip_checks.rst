@@ -91,10 +91,25 @@ run equal their models (``make test``: 20 of 20 A0 runs, 23 of 23 B1 runs,
 2,865 override grants, of which ``fence`` gives 108 and ``rewrite`` 188;
 the longest run against one oldest head stays at 3 cycles).
 
+Whole run of the B1 chip
+------------------------
+
+The B1 chip's whole sign-off run was taken again on the bench of 3050a9d at
+commit fff2a51 (``make eco-b1-chip-signoff``, 2,621 s)::
+
+    SIGNOFF OPEN xbar_top_b1 (not signed off): 29 passed; open: levels, goals; not applicable: antenna, rebuilt, faults
+
+Its figures equal the recorded ones (setup +26.4 ps, hold +8.7 ps, die area
+95,948 um2) and its record check passes (26 of 26). The mutant check
+caught 29 of 30 and 20 of 20, with mutant 29 caught by ``fence``, 94 by
+``rewrite``, and survivor 22 alone left. The ``levels`` check read the
+hub's recorded run, whose verdict reads FAIL where the latest hub run reads
+OPEN; both carry the same open item, the die-area goal.
+
 Not run
 -------
 
-The whole sign-off runs of the hub, the top and the B1 chip were not run
-again on the new bench. Their recorded figures come from the workload run,
-which is unchanged, and the function checks above ran on the new bench with
-runs of their own.
+The whole sign-off runs of the hub and the top were not taken again on the
+new bench. Their recorded figures come from the workload run, which is
+unchanged, and their function checks above ran on the new bench with runs
+of their own.

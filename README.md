@@ -29,7 +29,7 @@ The table compares the targets with what has been measured.
 | B1 quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +98.9 ps, hold +8.72 ps, 26 cells added, 0 moved (recorded; `--release` passes) | `runs/rebuild.rst`, 944bf9e |
 | Hub sign-off | SIGNOFF PASS | SIGNOFF OPEN on the die-area goal only: 27 checks pass; setup +6.87 ps, hold +4.74 ps, worst data slew 312.9 ps (at most 320), port skew 21.6 ps, IR 0.533% VDD and 0.556% VSS, DRC, LVS, equivalence; recorded | `runs/rebuild.rst`, 046bc19 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; setup +26.2 ps, hold +8.7 ps, port skew 45.7 ps, clock-pin slew 52.3 ps, DRC (0 markers), LVS, IR 0.714% VDD and 0.563% VSS; open: the hub's run, the die-area goal; recorded | `runs/rebuild.rst`, 046bc19 |
-| B1 chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the frozen table (21 of 21), DRC and LVS among them; setup +26.4 ps, hold +8.7 ps, IR 0.713% VDD and 0.562% VSS; open: the hub's run, the die-area goal; recorded; own checks (flat timing, clock tree, scan shift through the chip's 16 chains, IR sum 1.246% / 1.118%, idle power 1.38%) pass | `runs/rebuild.rst`, 046bc19; own checks `runs/b1_chip_checks.rst`, 3050a9d |
+| B1 chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the frozen table (21 of 21), DRC and LVS among them; setup +26.4 ps, hold +8.7 ps, IR 0.713% VDD and 0.562% VSS; open: the hub's run, the die-area goal; recorded; own checks (flat timing, clock tree, scan shift through the chip's 16 chains, IR sum 1.246% / 1.118%, idle power 1.38%) pass | `runs/rebuild.rst`, 046bc19; again on the bench of 3050a9d, `runs/b1_chip_checks.rst`, fff2a51; own checks `runs/b1_chip_checks.rst`, 3050a9d |
 | Outline aspect ratio | near 1.5:1 | 1.47:1 (255.5 x 375.6 um, routed top); first pass 1.31:1 | `runs/top_route_1p5.rst`, 9c430b2 |
 | Die area goals | quad 13,260, hub 24,570, top 91,680 um² | quad 13,122; hub 28,032 (over); top 95,948 (over) | sign-off runs, `runs/rebuild.rst`, 046bc19 |
 | Grant loop slack, quad, slow | at least 25 ps (B1 reserve) | +226.0 ps A0, +226.3 ps B1 | quad final report and B1 ECO, e7eba39 |
@@ -75,7 +75,7 @@ Closed in this state:
 
 Open:
 - The die-area goals of the hub and the top, a misstatement of the requirements (see `signoff/pending`). With them the hub's and the top's runs are SIGNOFF OPEN and not PASS, and the top's and the B1 chip's `levels` check reads the hub's run as not passed.
-- The whole sign-off runs of the hub, the top and the B1 chip predate the bench tests of 3050a9d; their function checks ran again on the new bench with runs of their own (`runs/b1_chip_checks.rst`).
+- The whole sign-off runs of the hub and the top predate the bench tests of 3050a9d; their function checks ran again on the new bench with runs of their own, and the B1 chip's whole run was taken again at fff2a51 with the same figures (`runs/b1_chip_checks.rst`).
 - Release 1.0 (no level but the quads passes the release bars).
 - Items listed in `signoff/pending`.
 - Weaknesses: one mutant of the top survives (`rtl/top_reg_front.v:50`, `~acknowledge` stuck at 1 in `u_reg_front.start`); a scratch proof (SymbiYosys, PDR, not part of the repository) found it equivalent at every output for any host that keeps the register-port protocol of the interface document, and a mismatch at step 4 without those host rules, so no port can show it to a bench that keeps the protocol. 14 cells in the hub's address generators drive outputs that the hub leaves open. The routed hub of 3619328 held 5,021 hold buffers, 2,940 of them driving scan inputs (not counted since). The repair after routing times the nets that its electrical repair adds without parasitics and relies on its next pass. The top's setup repair after routing cannot act on `scan_en` (RSZ-0074 in every pass of bec6d9b), so the flow's own report keeps -23.4 ps on that path, which sign-off's modes hold constant. The flat fast/shift hold margin is 1.1 ps and rests on the top's placement (at e7eba39 a hold buffer on `ing_wr_valid` made it -3.0 ps); the hub's clock and the top's port registers still scale differently between corners. The top's DRC ran on 198 of 988 windows, as the sign-off draws them. The top's detailed placement mirrored two repeaters of the west strip differently in the second build; the clock tree stage gives them the same orientation, and every later database is equal. The new `rewrite` burst holds the B1 ingest at its port for 42 edges per quad against the 24 it requires, and the B1 `fence` cases rely on a busy bank keeping the older read waiting until the override can start.

@@ -13,7 +13,7 @@ The A0 design is in its second pass, on an outline reshaped to 1.5:1. Every leve
 - The bank quad and the B1 quad give SIGNOFF PASS, recorded, and pass the release bars.
 - The hub gives SIGNOFF OPEN: every check passes (27) and its record is written, but its die area (28,032 um²) is over the locked goal of 24,570 um². Setup +6.87 ps, hold +4.74 ps, worst data slew 312.9 ps.
 - The top gives SIGNOFF OPEN: 27 checks pass, DRC and LVS among them, and its record is written; the hub's run and the die-area goal (95,948 against 91,680 um²) are open. Setup +26.2 ps, hold +8.7 ps, port skew 45.7 ps.
-- The B1 chip (the frozen A0 top and hub with the B1 quads) gives SIGNOFF OPEN on the same two items, with 28 checks passed, the frozen table among them, and is recorded; the own checks on it pass.
+- The B1 chip (the frozen A0 top and hub with the B1 quads) gives SIGNOFF OPEN on the same two items, with 28 checks passed in the second build and 29 in its run of fff2a51 (where the lock is compared), the frozen table among them, and is recorded; the own checks on it pass.
 - Across the hierarchy every own check passes: flat timing at both corners in both modes, the clock budget, scan shift through all 24 chains, four-state after reset, SLVT share, channels, the IR sum and idle power, on A0 and on the B1 chip.
 
 The die-area goals were set from the hub's cell area before scan insertion, and the hub at that width did not route; they stand in `signoff/pending` as a misstatement of the requirements. The hub and the top are therefore not SIGNOFF PASS, and **the design is not signed off**. Each figure names its run and commit.

@@ -8,12 +8,12 @@ Atacamite-XBAR is the detector-decoder LLR crossbar of a hard-disk read-channel 
 
 ## Status
 
-The A0 design is in its second pass, on an outline reshaped to 1.5:1. Every level of both revisions was built from an empty build folder by `make -j2 signoff` at commit 046bc19 (started at 944bf9e, whose difference is only the order of two steps), and every step of the graph ended with exit status 0 (`runs/rebuild.rst`). Its databases equal those of the earlier build (e7eba39, with the hub's port ECO of 9b2863d and the top of bec6d9b) byte for byte, from the partitions to the top's final DEF and netlist, and its sign-off runs and own checks give the same figures. The figures below are from that run unless the row names another. Commit 3050a9d added two bench tests for mutants that the B1 chip's run had left alive and made the own checks on the B1 chip a step of the graph (`runs/b1_chip_checks.rst`).
+The A0 design is in its second pass, on an outline reshaped to 1.5:1. Every level of both revisions was built from an empty build folder by `make -j2 signoff` at commit 046bc19 (started at 944bf9e, whose difference is only the order of two steps), and every step of the graph ended with exit status 0 (`runs/rebuild.rst`). Its databases equal those of the earlier build (e7eba39, with the hub's port ECO of 9b2863d and the top of bec6d9b) byte for byte, from the partitions to the top's final DEF and netlist, and its sign-off runs and own checks give the same figures. Commit 3050a9d added two bench tests for mutants that the B1 chip's run had left alive and made the own checks on the B1 chip a step of the graph (`runs/b1_chip_checks.rst`). At commit 3da0f35, `make -j2 signoff` ran again in the built folder, where every flow stage's content hash matched so that only the sign-off and check steps ran, and every step ended with exit status 0 (`runs/signoff_graph.rst`). The sign-off figures below are from that run on the new bench, and the layouts from the build of 046bc19.
 
 - The bank quad and the B1 quad give SIGNOFF PASS, recorded, and pass the release bars.
-- The hub gives SIGNOFF OPEN: every check passes (27) and its record is written, but its die area (28,032 um²) is over the locked goal of 24,570 um². Setup +6.87 ps, hold +4.74 ps, worst data slew 312.9 ps.
-- The top gives SIGNOFF OPEN: 27 checks pass, DRC and LVS among them, and its record is written; the hub's run and the die-area goal (95,948 against 91,680 um²) are open. Setup +26.2 ps, hold +8.7 ps, port skew 45.7 ps.
-- The B1 chip (the frozen A0 top and hub with the B1 quads) gives SIGNOFF OPEN on the same two items, with 28 checks passed in the second build and 29 in its run of fff2a51 (where the lock is compared), the frozen table among them, and is recorded; the own checks on it pass.
+- The hub gives SIGNOFF OPEN: every check passes (28) and its record is written, but its die area (28,032 um²) is over the locked goal of 24,570 um². Setup +6.87 ps, hold +4.74 ps, worst data slew 312.9 ps.
+- The top gives SIGNOFF OPEN: 28 checks pass, DRC and LVS among them, and its record is written; the hub's run and the die-area goal (95,948 against 91,680 um²) are open. Setup +26.2 ps, hold +8.7 ps, port skew 45.7 ps.
+- The B1 chip (the frozen A0 top and hub with the B1 quads) gives SIGNOFF OPEN on the same two items, with 29 checks passed in the run of 3da0f35, the frozen table among them, and is recorded; the own checks on it pass.
 - Across the hierarchy every own check passes: flat timing at both corners in both modes, the clock budget, scan shift through all 24 chains, four-state after reset, SLVT share, channels, the IR sum and idle power, on A0 and on the B1 chip.
 
 The die-area goals were set from the hub's cell area before scan insertion, and the hub at that width did not route; they stand in `signoff/pending` as a misstatement of the requirements. The hub and the top are therefore not SIGNOFF PASS, and **the design is not signed off**. Each figure names its run and commit.
@@ -25,11 +25,11 @@ The table compares the targets with what has been measured.
 | Slowest stream, all 13 active | at least 90% | 99.5% A0 and B1 (RTL bench), 97.8% (model, both) | bench, 298aa6a and ce75400; `make model`, ce75400 |
 | Uncontended read, quad input to output | at most 7 cycles | 5 cycles | `quad_tb +test=latency`, 8aee935 |
 | Grant trace against the model | equal on every run | A0 20 of 20, B1 23 of 23 | `make test`, `make eco-b1-trace`, ce75400 |
-| Quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +99.2 ps, hold +8.57 ps, IR 0.475% VDD and 0.500% VSS (recorded; `--release` passes) | `runs/rebuild.rst`, 944bf9e |
-| B1 quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +98.9 ps, hold +8.72 ps, 26 cells added, 0 moved (recorded; `--release` passes) | `runs/rebuild.rst`, 944bf9e |
-| Hub sign-off | SIGNOFF PASS | SIGNOFF OPEN on the die-area goal only: 27 checks pass; setup +6.87 ps, hold +4.74 ps, worst data slew 312.9 ps (at most 320), port skew 21.6 ps, IR 0.533% VDD and 0.556% VSS, DRC, LVS, equivalence; recorded | `runs/rebuild.rst`, 046bc19 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; setup +26.2 ps, hold +8.7 ps, port skew 45.7 ps, clock-pin slew 52.3 ps, DRC (0 markers), LVS, IR 0.714% VDD and 0.563% VSS; open: the hub's run, the die-area goal; recorded | `runs/rebuild.rst`, 046bc19 |
-| B1 chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the frozen table (21 of 21), DRC and LVS among them; setup +26.4 ps, hold +8.7 ps, IR 0.713% VDD and 0.562% VSS; open: the hub's run, the die-area goal; recorded; own checks (flat timing, clock tree, scan shift through the chip's 16 chains, IR sum 1.246% / 1.118%, idle power 1.38%) pass | `runs/rebuild.rst`, 046bc19; again on the bench of 3050a9d, `runs/b1_chip_checks.rst`, fff2a51; own checks `runs/b1_chip_checks.rst`, 3050a9d |
+| Quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +99.2 ps, hold +8.57 ps, IR 0.475% VDD and 0.500% VSS (recorded; `--release` passes) | `runs/rebuild.rst`, 944bf9e; again `runs/signoff_graph.rst`, 3da0f35 |
+| B1 quad sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +98.9 ps, hold +8.72 ps, 26 cells added, 0 moved (recorded; `--release` passes) | `runs/rebuild.rst`, 944bf9e; again `runs/signoff_graph.rst`, 3da0f35 |
+| Hub sign-off | SIGNOFF PASS | SIGNOFF OPEN on the die-area goal only: 28 checks pass; setup +6.87 ps, hold +4.74 ps, worst data slew 312.9 ps (at most 320), port skew 21.6 ps, IR 0.533% VDD and 0.556% VSS, DRC, LVS, equivalence; recorded | `runs/signoff_graph.rst`, 3da0f35 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; setup +26.2 ps, hold +8.7 ps, port skew 45.7 ps, clock-pin slew 52.3 ps, DRC (0 markers), LVS, IR 0.714% VDD and 0.563% VSS; open: the hub's run, the die-area goal; recorded | `runs/signoff_graph.rst`, 3da0f35 |
+| B1 chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, the frozen table (21 of 21), DRC and LVS among them; setup +26.4 ps, hold +8.7 ps, IR 0.713% VDD and 0.562% VSS; open: the hub's run, the die-area goal; recorded; own checks (flat timing, clock tree, scan shift through the chip's 16 chains, IR sum 1.246% / 1.118%, idle power 1.38%) pass | `runs/signoff_graph.rst`, 3da0f35 |
 | Outline aspect ratio | near 1.5:1 | 1.47:1 (255.5 x 375.6 um, routed top); first pass 1.31:1 | `runs/top_route_1p5.rst`, 9c430b2 |
 | Die area goals | quad 13,260, hub 24,570, top 91,680 um² | quad 13,122; hub 28,032 (over); top 95,948 (over) | sign-off runs, `runs/rebuild.rst`, 046bc19 |
 | Grant loop slack, quad, slow | at least 25 ps (B1 reserve) | +226.0 ps A0, +226.3 ps B1 | quad final report and B1 ECO, e7eba39 |
@@ -49,7 +49,7 @@ The table compares the targets with what has been measured.
 | Quad cells | about 20,000 | 22,339 synthesized, 25,082 placed | quad sign-off, 13e3871 |
 | Hub cells | about 22,000 (plan 34,000) | 60,913 synthesized, 74,942 placed and routed | hub sign-off, 3619328 |
 
-CI (`bash .ci/run`) passed all 23 steps in a fresh clone with an empty HOME at commit d9c0772, which holds the bench tests and the graph step of 3050a9d (36 min 52 s wall). It passed before at 76178fb (37 min 13 s), 73bfc56 (32 min 12 s) and 1b18264 (39 min 51 s). Later commits change only this file and records.
+CI (`bash .ci/run`) passed all 23 steps in a fresh clone with an empty HOME at commit 3da0f35 (35 min wall, beside the sign-off runs of `runs/signoff_graph.rst`). It passed before at d9c0772 (36 min 52 s), 76178fb (37 min 13 s) and 73bfc56 (32 min 12 s). Later commits change only this file and records.
 
 ## RTL freeze
 
@@ -75,7 +75,7 @@ Closed in this state:
 
 Open:
 - The die-area goals of the hub and the top, a misstatement of the requirements (see `signoff/pending`). With them the hub's and the top's runs are SIGNOFF OPEN and not PASS, and the top's and the B1 chip's `levels` check reads the hub's run as not passed.
-- The whole sign-off runs of the hub and the top predate the bench tests of 3050a9d; their function checks ran again on the new bench with runs of their own, and the B1 chip's whole run was taken again at fff2a51 with the same figures (`runs/b1_chip_checks.rst`).
+- The graph's last step, the own checks on the B1 chip, has run inside `make signoff` on the built databases (`runs/signoff_graph.rst`), but not yet in a build from an empty folder.
 - Release 1.0 (no level but the quads passes the release bars).
 - Items listed in `signoff/pending`.
 - Weaknesses: one mutant of the top survives (`rtl/top_reg_front.v:50`, `~acknowledge` stuck at 1 in `u_reg_front.start`); a scratch proof (SymbiYosys, PDR, not part of the repository) found it equivalent at every output for any host that keeps the register-port protocol of the interface document, and a mismatch at step 4 without those host rules, so no port can show it to a bench that keeps the protocol. 14 cells in the hub's address generators drive outputs that the hub leaves open. The routed hub of 3619328 held 5,021 hold buffers, 2,940 of them driving scan inputs (not counted since). The repair after routing times the nets that its electrical repair adds without parasitics and relies on its next pass. The top's setup repair after routing cannot act on `scan_en` (RSZ-0074 in every pass of bec6d9b), so the flow's own report keeps -23.4 ps on that path, which sign-off's modes hold constant. The flat fast/shift hold margin is 1.1 ps and rests on the top's placement (at e7eba39 a hold buffer on `ing_wr_valid` made it -3.0 ps); the hub's clock and the top's port registers still scale differently between corners. The top's DRC ran on 198 of 988 windows, as the sign-off draws them. The top's detailed placement mirrored two repeaters of the west strip differently in the second build; the clock tree stage gives them the same orientation, and every later database is equal. The new `rewrite` burst holds the B1 ingest at its port for 42 edges per quad against the 24 it requires, and the B1 `fence` cases rely on a busy bank keeping the older read waiting until the override can start.

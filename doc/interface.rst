@@ -107,6 +107,9 @@ The remaining ports are listed below. They are on the south edge.
    ``scan_out``        out    16     shift     scan chain outputs
    ==================  =====  =====  ========  ====================================
 
+``clk_reg`` may stop while ``reg_req`` and ``reg_ack`` are low and both resets
+are high.
+
 No output depends combinationally on an input, apart from the forcing of
 outputs to 0 by the resets described in `Resets`_. Every control output
 (``req_ready``, ``rsp_valid``, ``ready``, ``idle``, ``reg_ack``) is 0 or 1 from
@@ -129,9 +132,10 @@ that a ready seen high stays high.
 
 A stream's ready is low while the logic behind it is in reset, while the block
 is in the HOLD, GATED or WAKE states of `Idle and Clock Gating`_, while a read
-stream has its maximum number of reads outstanding, and for short stalls of the
+stream has its maximum number of reads outstanding, for short stalls of the
 address generator (a schedule entry fetch or a register access to a schedule
-table).
+table), and while earlier requests of the stream wait for a queue credit or a
+free tag (bank contention).
 
 Reads and responses
 -------------------
@@ -180,8 +184,9 @@ different streams is otherwise free (see `Ordering and Collisions`_).
 
 If a write is accepted at edge a, ``idle`` is low at edge a+1 and stays low
 until that write and every earlier one of the stream are granted. When no
-request of another stream goes to the write's bank and no further write is
-accepted, ``idle`` is high again at edge a+12 at the latest.
+request of another stream goes to the write's bank, no further write is
+accepted and, in circulant order, the stream already holds the schedule entry
+of each of those writes, ``idle`` is high again at edge a+12 at the latest.
 
 Rate
 ----
@@ -297,7 +302,7 @@ The block raises ``reg_ack`` at most 16 ``clk_reg`` cycles after the later of
 the rise of ``reg_req`` and the end of the last reset (``rst_core_n`` or
 ``rst_reg_n`` rising), and drops it at most 16 ``clk_reg`` cycles after
 ``reg_req`` falls. This holds in all idle states, because a register access
-wakes the block. ``reg_rdata`` has no meaning while ``reg_ack`` is low, nor
+wakes the block or, for TBL_INDEX, is answered in the front end. ``reg_rdata`` has no meaning while ``reg_ack`` is low, nor
 for a write.
 
 Register map
@@ -331,7 +336,7 @@ as 0 and ignore writes, and writes to read-only registers are ignored.
    ID           31:0     id            0x58424152  "XBAR" in ASCII
    CTRL         0        idle_enable   0           1 lets the block enter HOLD and GATED
    IDLE_TIME    15:0     timeout       64          clk_core cycles without activity before HOLD
-   STATUS       0        gated         0           root clock gates were closed
+   STATUS       0        gated         0           root clock gates are closed in the cycle in which the read is served
    STATUS       1        busy          0           an accepted access is not yet finished
    TBL_INDEX    7:0      index         0           entry of the schedule table
    TBL_INDEX    8        sel           0           schedule table 0 or 1
@@ -383,8 +388,9 @@ accept either result.
    Two reads of one address                      Both return the same word unless a write is granted between.
    Requests of several streams to one bank       Served one per cycle in age order, so none is starved. The
                                                  order between streams is free at the ports.
-   Register access and stream traffic            A schedule table access can stall the decoder streams that use
-                                                 the table for a few cycles. See `Changes during traffic`_.
+   Register access and stream traffic            A schedule table access can stall the decoder streams in
+                                                 circulant order on that table for a few cycles. See
+                                                 `Changes during traffic`_.
    Register access during a reset                See `Resets`_.
    ============================================  =============================================================
 
@@ -395,8 +401,9 @@ Idle and Clock Gating
 With idle_enable set in CTRL, the block stops the clocks of its hub and quads
 when nothing happens for a programmable time. Activity is any stream valid
 high, any accepted access not yet finished (a response not yet transferred or
-a write not yet granted), or a register access in progress. The idle states
-are listed below.
+a write not yet granted), or a register access in progress. An access to
+TBL_INDEX is answered in the register port front end and is no activity, so
+it neither wakes the block nor delays HOLD. The idle states are listed below.
 
 .. table:: Idle states
 
@@ -409,16 +416,24 @@ are listed below.
    WAKE   any stream valid or register access in GATED  open         low
    =====  ============================================  ===========  ==========
 
-Activity in HOLD returns the block to RUN. WAKE lasts 4 cycles and then
-returns to RUN. A value of 0 in IDLE_TIME acts as 1. With idle_enable clear
-the block stays in RUN. The write-stream ``idle`` outputs stay high in HOLD,
-GATED and WAKE, and no response is pending in those states.
+Activity that reaches the idle controller in HOLD returns the block to RUN.
+A valid that comes too late for this can still see the gates close, and it
+then wakes the block through WAKE within the same v+12 bound given below.
+WAKE lasts 4 cycles and then returns to RUN. A value of 0 in IDLE_TIME acts
+as 1, and a write of IDLE_TIME applies the new value from its own access on.
+With idle_enable clear the block stays in RUN. The write-stream ``idle``
+outputs stay high in HOLD, GATED and WAKE, and no response is pending in those
+states, apart from a request taken as HOLD begins.
 
-HOLD is entered no earlier than IDLE_TIME cycles after the last stream
-activity, and with no later activity no later than IDLE_TIME + 8 cycles after
-it. A register access keeps the block out of HOLD until at least IDLE_TIME
-cycles after ``reg_ack`` rises, and it no longer delays HOLD by more than
-IDLE_TIME + 8 cycles once ``reg_ack`` has fallen.
+The HOLD bound is counted in ``clk_core`` edges at the ports, from the last
+edge at which a valid is sampled high or a response transfers to the first
+edge at which every ready is sampled low. With no later activity it is at
+least IDLE_TIME + 1 and at most IDLE_TIME + 8 (the RTL gives IDLE_TIME + 3).
+A request can still transfer in the cycle in which the block enters HOLD. It
+returns the block to RUN, and until then its response, or its write with
+``idle`` low, is pending in HOLD. A register access keeps the block out of
+HOLD until at least IDLE_TIME cycles after ``reg_ack`` rises, and it no longer
+delays HOLD by more than IDLE_TIME + 8 cycles once ``reg_ack`` has fallen.
 
 A stream valid that is first high at edge v while the block is in HOLD,
 GATED or WAKE, or in the cycle in which the block enters HOLD or closes the
@@ -445,8 +460,8 @@ as ``rst_core_n`` falls, and they stay at 0 until the reset has been released
 inside the block. ``reg_ack`` is 0 while ``rst_reg_n`` is low, and it is not
 raised while the core is in reset.
 
-After ``rst_core_n`` rises, all stream ready outputs are high at most 16
-``clk_core`` cycles later. An engine may raise valid in the first cycle after
+After ``rst_core_n`` rises, all stream ready and ``idle`` outputs are high at
+most 16 ``clk_core`` cycles later. An engine may raise valid in the first cycle after
 release and must hold it until the transfer. The register port serves an access
 within the bound of `Register port protocol`_, counted from the end of either
 reset.

@@ -292,9 +292,9 @@ core reset reaches the same entry.
 Register Port
 =============
 
-The front end on ``clk_reg`` takes the host's four-phase access. ID,
-TBL_INDEX and the unmapped addresses are answered in the front end. All
-other accesses cross to the configuration block on the ungated ``clk_core``
+The front end on ``clk_reg`` takes the host's four-phase access. TBL_INDEX
+is answered in the front end. All other accesses, ID and the unmapped
+addresses included, cross to the configuration block on the ungated ``clk_core``
 branch by one request and acknowledge pair of levels, each through a
 two-flop synchronizer behind the synchronizer wrapper. Address, write data,
 table select and index are held stable in front end registers for the whole

@@ -102,8 +102,8 @@ ci:
 # level of both revisions is signed off in full, and the project's own
 # checks run. The steps form a graph, so that `make -j2 signoff` runs two at
 # a time: the quad's steps and its B1 ECO beside the hub's flow, the hub's
-# sign-off beside the top's flow, and the checks on the final netlists
-# beside the top's sign-off. The top's run and the B1 chip's each hold about
+# sign-off beside the top's flow, and the floorplan checks of the placed
+# levels and the checks on the final netlists beside the top's sign-off. The top's run and the B1 chip's each hold about
 # 22 GB, so the chip's run waits for the top's run and for the checks that
 # read it. The own checks on the B1 chip read the chip's run, so they come
 # last. A sign-off step keeps its exit status and wall time in
@@ -114,7 +114,8 @@ SIGNOFF_JOBS   ?= 8
 SIGNOFF_STATUS  = build/signoff/status
 SIGNOFF_STEPS   = signoff-xbar_quad signoff-xbar_hub signoff-xbar_top signoff-xbar_quad_b1 \
                   signoff-xbar_top_b1 signoff-netlist-checks signoff-run-checks signoff-b1-checks
-NETLIST_CHECKS  = flat-timing clock-tree scan-shift four-state four-state-netlist check-slvt check-channels
+NETLIST_CHECKS  = quad-check hub-check top-check flat-timing clock-tree scan-shift four-state four-state-netlist \
+                  check-slvt check-channels
 RUN_CHECKS      = check-ir check-ir-feed check-idle-power
 
 # $(call signoff_step,NAME,COMMAND)

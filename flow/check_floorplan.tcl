@@ -35,8 +35,7 @@ proc microns {value} {
 # ----------------------------------------------------------------------------
 
 # Starting utilization, macro halo (x, y), the ECO room, the edge of each
-# port group and the scan chains of each partition, and the top's outline.
-# The hub starts at the 48.5% of the width that routed, below the planned 52%.
+# port group and the scan chains of each partition, and the top's outline
 set targets {
     xbar_quad {
         utilization 0.48
@@ -46,7 +45,7 @@ set targets {
         chains      2
     }
     xbar_hub {
-        utilization 0.485
+        utilization 0.52
         halo        {2.0 1.0}
         eco_room    0
         edges       {ing_* north q*_* east eng_* west * south}

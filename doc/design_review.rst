@@ -190,5 +190,10 @@ The cases below were found while the models, RTL and benches were written.
      - The top bench checks data only, so a B1 flag stuck on survives the B1 chip's bench.
      - The B1 bench's fence run sends an older read against two and then three ingest writes of the same word, and expects the old and then the new word.
      - ``xbar_tb +test=fence`` (B1)
+   * - N10
+     - medium
+     - ``rst_core_n`` falls after ``reg_ack`` has risen but before the host's next ``clk_reg`` edge. The acknowledge stays high, so the host ends the access, and the core reset undoes the write.
+     - ``reg_ack`` is gated by the front end's copy of the core reset until it has been high at an edge. One flop decides at that edge whether the host saw it, the access is taken back and repeated otherwise, and a repeat whose request the host has already dropped ends without an acknowledge.
+     - ``xbar_tb +test=reg_core_reset``
 
 No requirement was eased by these reviews.

@@ -458,7 +458,8 @@ No port accepts a transfer while the logic behind it is in reset. The stream
 ready outputs and the ``rsp_valid`` and ``idle`` outputs are forced to 0 as soon
 as ``rst_core_n`` falls, and they stay at 0 until the reset has been released
 inside the block. ``reg_ack`` is 0 while ``rst_reg_n`` is low, and it is not
-raised while the core is in reset.
+raised while the core is in reset. It also falls with ``rst_core_n`` until it
+has been high at a ``clk_reg`` edge (see `Core reset alone`_).
 
 After ``rst_core_n`` rises, all stream ready and ``idle`` outputs are high at
 most 16 ``clk_core`` cycles later. An engine may raise valid in the first cycle after
@@ -478,12 +479,22 @@ A reset of ``rst_core_n`` with ``rst_reg_n`` high has the following effects:
   values, so the stream configuration must be written again. TBL_INDEX is kept.
 * The idle controller returns to RUN and opens the root gates.
 * A register access in progress waits. The register port does not raise
-  ``reg_ack`` while the core is in reset, discards an acknowledge that was on
-  its way when the reset began, and repeats the access after the reset ends.
-  The host sees one ordinary, longer access, which takes effect after the
-  reset. A TBL_DATA access that is repeated reaches the same table entry,
-  because the table select and index are kept in the front end and sent with
-  every table access.
+  ``reg_ack`` while the core is in reset, and repeats the access after the
+  reset ends. An access whose ``reg_ack`` has not been high at a ``clk_reg``
+  edge before ``rst_core_n`` falls is still in progress. ``reg_ack`` then goes
+  low with the reset, and the access is repeated after it. The host sees one
+  ordinary, longer access, which takes effect after the reset. An access whose
+  ``reg_ack`` was high at a ``clk_reg`` edge before the reset is finished and
+  is not repeated. A TBL_DATA access that is repeated reaches the same table
+  entry, because the table select and index are kept in the front end and
+  sent with every table access.
+* The block decides at the ``clk_reg`` edge itself, but a host captures
+  ``reg_ack`` through the port's output delay of up to 5 ns. When
+  ``rst_core_n`` falls shortly before the edge, the host can still take
+  ``reg_ack`` as high and end the access. The register port then sees
+  ``reg_req`` low before the repeat ends, and it repeats the access without
+  raising ``reg_ack``. A write therefore takes effect after the reset in both
+  cases, and a read returns the word from before the reset to such a host.
 
 Register reset alone
 --------------------

@@ -304,11 +304,23 @@ request falls, so only the two handshake levels are synchronized.
 The front end also receives ``rst_core_n`` through a reset synchronizer
 on ``clk_reg``, which asserts at once and releases after two ``clk_reg``
 edges. While that copy is asserted, the front end raises no ``reg_ack`` for any
-address and forgets any acknowledge that was on its way. Its request to the
-core stays high, and the configuration block, whose own state the core reset
-clears, takes the access again from the start once the reset ends. A write
-acknowledged by the core just before the reset is therefore done again after
-the reset instead of being reported done and lost.
+address, and its request to the core stays high. The configuration block,
+whose own state the core reset clears, takes the access again from the start
+once the reset ends.
+
+An acknowledge that has not yet been high at a ``clk_reg`` edge is gated by
+the same copy, so ``reg_ack`` falls at once when the core reset asserts. One
+flop samples the gated acknowledge at that edge and decides whether the host
+has seen it. If not, the front end takes the acknowledge back at the next
+edge, keeps the access active and repeats it after the reset, so a write
+acknowledged by the core just before the reset is done again instead of
+being reported done and lost. An acknowledge that was high at an edge is kept,
+and that access is finished. A host that captured ``reg_ack`` through its
+output delay while the reset was asserting can still end the access. The
+front end then sees ``reg_req`` low while the access is active, marks it
+withdrawn and ends its repeat without an acknowledge, so the write still
+takes effect after the reset and the host's next access waits for the
+repeat.
 
 After a register reset, the front end raises a new request to the core only once
 it sees the core's acknowledge low. An acknowledge left over from an abandoned

@@ -30,6 +30,9 @@ module top_reg_front (
 
     reg        active;
     reg        acknowledge;
+    reg        acknowledge_held;
+    reg        acknowledge_shown;
+    reg        withdrawn;
     reg        table_select;
     reg [7:0]  table_index;
 
@@ -37,6 +40,9 @@ module top_reg_front (
     wire       start;
     wire       local_access;
     wire       core_done;
+    wire       done;
+    wire       finish;
+    wire       quiet_finish;
     wire       rdata_load;
     wire [31:0] index_word;
 
@@ -50,11 +56,17 @@ module top_reg_front (
     assign start = reg_req & ~active & ~acknowledge;
     assign local_access = (access_address == ADDRESS_TBL_INDEX);
     assign core_done = access_request & acknowledge_seen;
+    assign done = active & ~acknowledge & core_reset_reg_n & (local_access | core_done);
+    assign finish = acknowledge & acknowledge_shown;
+    assign quiet_finish = done & (withdrawn | ~reg_req);
     assign rdata_load = active & ~acknowledge & (local_access | acknowledge_seen);
     assign index_word = {23'd0, table_select, table_index};
 
-    // The acknowledge output falls as soon as the register reset asserts
-    assign reg_ack = acknowledge & reg_reset_n;
+    // The acknowledge output falls as soon as the register reset asserts.
+    // Until it has been high at a clk_reg edge it also falls with the core
+    // reset, because the reset may have undone the access. acknowledge_shown
+    // is then the only flop that decides whether the host has seen it.
+    assign reg_ack = acknowledge & reg_reset_n & (acknowledge_shown | core_reset_reg_n);
 
     // Access command, captured once per access
     always @(posedge clk_reg) begin
@@ -68,26 +80,37 @@ module top_reg_front (
     end
 
     // Access control
-    // core_reset_reg_n asserts asynchronously, so only the acknowledge flop
-    // samples it. The request level stays high through a core reset, so the
-    // configuration block repeats the access after the reset ends.
+    // An acknowledge that the core reset hid at its first clk_reg edge is
+    // taken back one edge later, and the access is repeated after the
+    // reset. A host that saw it through its output delay drops reg_req
+    // meanwhile. That access is marked withdrawn, and its repeat ends
+    // without an acknowledge, so a write still takes effect after the reset.
     always @(posedge clk_reg) begin
         if (!reg_reset_n) begin
             active <= 1'b0;
             acknowledge <= 1'b0;
+            acknowledge_held <= 1'b0;
+            acknowledge_shown <= 1'b0;
+            withdrawn <= 1'b0;
             access_request <= 1'b0;
         end else begin
             if (start) begin
                 active <= 1'b1;
-            end else if (acknowledge) begin
+            end else if (finish | quiet_finish) begin
                 active <= 1'b0;
             end
 
-            if (acknowledge) begin
+            if (finish) begin
                 acknowledge <= reg_req;
+            end else if (acknowledge) begin
+                acknowledge <= ~acknowledge_held;
             end else begin
-                acknowledge <= active & core_reset_reg_n & (local_access | core_done);
+                acknowledge <= done & ~quiet_finish;
             end
+
+            acknowledge_held <= acknowledge;
+            acknowledge_shown <= acknowledge & (acknowledge_shown | core_reset_reg_n);
+            withdrawn <= active & ~finish & (withdrawn | ~reg_req);
 
             access_request <= active & ~local_access & ~acknowledge & (access_request | ~acknowledge_seen);
         end
@@ -98,7 +121,7 @@ module top_reg_front (
         if (!reg_reset_n) begin
             table_select <= 1'b0;
             table_index <= 8'd0;
-        end else if (active & acknowledge & local_access & access_we) begin
+        end else if (active & (finish | quiet_finish) & local_access & access_we) begin
             table_select <= access_wdata[8];
             table_index <= access_wdata[7:0];
         end

@@ -1594,6 +1594,9 @@ module xbar_tb;
     stop_traffic();
     drain(3000);
     read_region(0, 1023 + 5 * 64, 1);
+
+    // core reset between the rise of reg_ack and the host's edge
+    test_reg_core_reset();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1664,7 +1667,10 @@ module xbar_tb;
       reset_during_access(1, 0, k, 1, REG_IDLE_TIME, value, rdata, completed, reset_time);
       if (!completed)
         fail("register write abandoned by a core reset");
-      if (reset_time >= reg_ack_time)
+      // Finished, and undone by the reset, only if reg_ack was high at a
+      // clk_reg edge before the reset fell. This host takes reg_ack just
+      // after the edge that raised it, one period before that edge.
+      if (reset_time >= reg_ack_time + REG_PERIOD)
         value = 64;
       reg_expect(REG_IDLE_TIME, value, $sformatf("IDLE_TIME after core reset in clk_reg cycle %0d of its write", k));
 
@@ -1714,6 +1720,378 @@ module xbar_tb;
     // streams still work
     fill(0, 63, 7);
     read_region(0, 63, 1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register access across a core reset
+  // --------------------------------------------------------------------------
+  real     host_leads [3] = '{1.5, 3.0, 4.5};
+  bit      ack_watch      = 0;
+  bit      ack_held       = 0;
+  bit      held_at_fall   = 0;
+  realtime reg_edge_time  = 0.0;
+  realtime ack_rise_time  = 0.0;
+  realtime ack_drop_time  = 0.0;
+
+  // These processes read reg_ack before the edge updates it, as a flop would
+  always @(posedge clk_reg) begin
+    reg_edge_time = $realtime;
+    if (reg_ack)
+      ack_held = 1;
+    if (ack_watch && !rst_core_n && reg_ack && !held_at_fall)
+      fail("reg_ack high at a clk_reg edge during core reset, for an access not acknowledged before it");
+  end
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    if (ack_watch && ack_rise_time != reg_edge_time)
+      fail("reg_ack rose away from a clk_reg edge");
+    if (ack_watch && !reg_req)
+      fail("reg_ack rose while reg_req was low");
+    if (ack_watch && !rst_core_n)
+      fail("reg_ack rose during core reset");
+  end
+
+  always @(negedge reg_ack) begin
+    ack_held      = 0;
+    ack_drop_time = $realtime;
+  end
+
+  always @(negedge rst_core_n) begin
+    held_at_fall = ack_held;
+    #(0.01);
+    if (ack_watch && reg_ack && !held_at_fall)
+      fail("reg_ack did not fall with rst_core_n, although it had not been high at a clk_reg edge");
+  end
+
+  // One host clock. The host takes reg_ack and reg_rdata lead ns before its
+  // clk_reg edge, or at the edge itself for a lead of 0, and drives its
+  // outputs 1 ns after the edge.
+  task automatic host_cycle(real lead, output bit ack, output bit [31:0] rdata, output realtime taken);
+    if (lead > 0.0) begin
+      #(REG_PERIOD - 1.0 - lead);
+      ack   = reg_ack;
+      rdata = reg_rdata;
+      taken = $realtime;
+      @(posedge clk_reg);
+    end else begin
+      @(posedge clk_reg);
+      ack   = reg_ack;
+      rdata = reg_rdata;
+      taken = $realtime;
+      if (ack && ack_rise_time == taken)
+        fail("testbench: reg_ack read after the clk_reg edge had updated it");
+    end
+    #(1.0);
+  endtask
+
+  task automatic host_align();
+    @(posedge clk_reg);
+    #(1.0);
+  endtask
+
+  // Four-phase access, started 1 ns after a clk_reg edge and ended there
+  task automatic host_access(bit we, bit [7:0] address, bit [31:0] wdata, real lead,
+                             output bit [31:0] rdata, output realtime taken);
+    bit        ack;
+    bit [31:0] data;
+    realtime   raised;
+    realtime   origin;
+    realtime   dropped;
+    realtime   low_taken;
+
+    reg_we    = we;
+    reg_addr  = address;
+    reg_wdata = wdata;
+    reg_req   = 1'b1;
+    raised    = $realtime;
+
+    // acknowledge, bounded from the request or the end of the last reset
+    ack = 0;
+    while (!ack) begin
+      host_cycle(lead, ack, data, taken);
+      origin = raised;
+      if (core_release_time > origin)
+        origin = core_release_time;
+      if (reg_release_time > origin)
+        origin = reg_release_time;
+      if (!ack && rst_core_n && taken - origin > (REG_BOUND + 1) * REG_PERIOD)
+        fail($sformatf("reg_ack not raised within %0d clk_reg cycles (address %02h)", REG_BOUND, address));
+    end
+    if (ack_rise_time - origin > REG_BOUND * REG_PERIOD)
+      fail($sformatf("reg_ack raised %0.1f ns after its request or the last reset (address %02h)",
+                     ack_rise_time - origin, address));
+    rdata   = data;
+    reg_req = 1'b0;
+    dropped = $realtime;
+
+    // release
+    while (ack) begin
+      host_cycle(lead, ack, data, low_taken);
+      if (ack && low_taken - dropped > (REG_BOUND + 1) * REG_PERIOD)
+        fail($sformatf("reg_ack not dropped within %0d clk_reg cycles (address %02h)", REG_BOUND, address));
+    end
+    if (ack_drop_time - dropped > REG_BOUND * REG_PERIOD)
+      fail($sformatf("reg_ack dropped %0.1f ns after reg_req fell (address %02h)", ack_drop_time - dropped, address));
+  endtask
+
+  // Core reset at a minimum length, falling offset ns after the clk_reg edge that raises reg_ack
+  task automatic core_reset_after_ack(real offset, output realtime fall_time, output realtime release_time);
+    realtime raised_edge;
+    real     phase;
+    @(posedge reg_ack);
+    raised_edge = reg_edge_time;
+    fall_time   = raised_edge + offset;
+
+    // The fall is moved off the clk_core edge and the drive and sample points
+    // of this testbench, since the order of events in one time step is not defined.
+    phase = (fall_time - core_period / 2.0) / core_period;
+    phase = phase - $floor(phase);
+    if (phase < 0.01 || phase > 0.99 || (phase > 0.09 && phase < 0.11) || (phase > 0.79 && phase < 0.81))
+      fall_time = fall_time + 0.03 * core_period;
+
+    #(fall_time - $realtime);
+    rst_core_n = 1'b0;
+    #(RESET_MIN_NS + 3.0 * rnd_unit());
+    rst_core_n   = 1'b1;
+    release_time = $realtime;
+  endtask
+
+  // Kinds of register: 0 STREAM, 1 CTRL, 2 IDLE_TIME, 3 TBL_DATA
+  function automatic bit [7:0] probe_address(int kind, int trial);
+    case (kind)
+      0:       return REG_STREAM + trial % STREAMS;
+      1:       return REG_CTRL;
+      2:       return REG_IDLE_TIME;
+      default: return REG_TBL_DATA;
+    endcase
+  endfunction
+
+  function automatic bit [31:0] probe_value(int kind, int trial);
+    case (kind)
+      0:       return 32'h0ABC_0001 | (trial % 16) << 4;
+      1:       return 32'h1;
+      2:       return 32'h1200 + trial;
+      default: return 32'hD00D_0000 | trial;
+    endcase
+  endfunction
+
+  // A reset that falls before the next clk_reg edge (offset under one period)
+  // must make the access repeat; a later one finds it finished.
+  task automatic ack_then_reset(int kind, bit we, int trial, real offset);
+    bit [7:0]  address;
+    bit [31:0] value;
+    bit [31:0] after;
+    bit [31:0] neighbor;
+    bit [31:0] rdata;
+    bit        repeated;
+    int        sel;
+    int        index;
+    realtime   taken;
+    realtime   fall_time;
+    realtime   release_time;
+    string     what;
+
+    address  = probe_address(kind, trial);
+    value    = probe_value(kind, trial);
+    repeated = offset < REG_PERIOD;
+    sel      = trial % 2;
+    index    = 8 + 3 * trial;
+    neighbor = 32'h7E7E_0000 | trial;
+    what     = $sformatf("of %02h, core reset %0.2f ns after the edge raising reg_ack", address, offset);
+    what     = we ? {"write ", what} : {"read ", what};
+
+    // state before the access
+    if (kind == 3) begin
+      table_write(sel, index + 1, neighbor);
+      table_write(sel, index, we ? 32'h5A5A_0000 | trial : value);
+      after = value;
+    end else begin
+      if (!we)
+        reg_write(address, value);
+      after = (kind == 2) ? 32'd64 : 32'd0;
+    end
+
+    host_align();
+    fork
+      host_access(we, address, we ? value : 32'h0, 0.0, rdata, taken);
+      core_reset_after_ack(offset, fall_time, release_time);
+    join
+
+    if (repeated && taken < release_time)
+      fail($sformatf("%s: host took reg_ack at %0.3f ns, before the access was repeated", what, taken));
+    if (!repeated && taken > fall_time)
+      fail($sformatf("testbench: %s: reg_ack not taken before the reset", what));
+    if (!we && repeated && rdata !== after)
+      fail($sformatf("%s: returned %08h, expected the value after the reset %08h", what, rdata, after));
+    if (!we && !repeated && rdata !== value)
+      fail($sformatf("%s: returned %08h, expected the value before the reset %08h", what, rdata, value));
+
+    // read-back
+    if (we && repeated)
+      reg_expect(address, value, {what, ", read-back"});
+    else
+      reg_expect(address, after, {what, ", read-back"});
+    if (kind == 3) begin
+      reg_expect(REG_TBL_INDEX, sel << 8 | index, {what, ", TBL_INDEX"});
+      reg_write(REG_TBL_INDEX, sel << 8 | (index + 1));
+      reg_expect(REG_TBL_DATA, neighbor, {what, ", next table entry"});
+    end
+  endtask
+
+  // The host takes reg_ack lead ns before its edge and the reset falls between
+  // then and the edge, so the host ends the access that the block repeats. Its
+  // next access follows at once.
+  task automatic late_ack_reset(int trial, real lead);
+    bit        we_first;
+    bit        we_next;
+    bit [7:0]  address_first;
+    bit [7:0]  address_next;
+    bit [31:0] data_first;
+    bit [31:0] data_next;
+    bit [31:0] expect_first;
+    bit [31:0] expect_next;
+    bit [31:0] rdata_first;
+    bit [31:0] rdata_next;
+    realtime   taken_first;
+    realtime   taken_next;
+    realtime   fall_time;
+    realtime   release_time;
+    real       margin;
+    int        s;
+    int        sel;
+    int        index;
+    bit [31:0] value;
+    bit [31:0] word;
+    string     what;
+
+    s      = trial % STREAMS;
+    sel    = trial % 2;
+    index  = 140 + 3 * trial;
+    value  = 32'h0ABC_0001 | (trial % 16) << 4;
+    word   = 32'hB0B0_0000 | trial;
+    margin = 0.2 + (lead - 0.4) * rnd_unit();
+    what   = $sformatf("case %0d, host taking reg_ack %0.1f ns early, reset %0.2f ns before the edge",
+                       trial % 6, lead, margin);
+    expect_first = 0;
+    expect_next  = 0;
+    data_first   = 0;
+    data_next    = 0;
+
+    case (trial % 6)
+      0: begin
+        we_first      = 1;
+        address_first = REG_STREAM + s;
+        data_first    = value;
+        we_next       = 1;
+        address_next  = REG_STREAM + (s + 1) % STREAMS;
+        data_next     = value ^ 32'h0F00_0000;
+      end
+      1: begin
+        we_first      = 1;
+        address_first = REG_IDLE_TIME;
+        data_first    = 32'h2400 + trial;
+        we_next       = 0;
+        address_next  = REG_IDLE_TIME;
+        expect_next   = 32'h2400 + trial;
+      end
+      2: begin
+        reg_write(REG_STREAM + s, value);
+        we_first      = 0;
+        address_first = REG_STREAM + s;
+        expect_first  = value;
+        we_next       = 0;
+        address_next  = REG_IDLE_TIME;
+        expect_next   = 64;
+      end
+      3: begin
+        table_write(sel, index + 1, 32'h7E7E_0000 | trial);
+        table_write(sel, index, 32'h5A5A_0000 | trial);
+        we_first      = 1;
+        address_first = REG_TBL_DATA;
+        data_first    = word;
+        we_next       = 1;
+        address_next  = REG_TBL_INDEX;
+        data_next     = sel << 8 | (index + 1);
+      end
+      4: begin
+        we_first      = 1;
+        address_first = REG_CTRL;
+        data_first    = 1;
+        we_next       = 1;
+        address_next  = REG_STREAM + s;
+        data_next     = value;
+      end
+      default: begin
+        table_write(sel, index, 32'h5A5A_0000 | trial);
+        we_first      = 0;
+        address_first = REG_TBL_DATA;
+        expect_first  = 32'h5A5A_0000 | trial;
+        we_next       = 1;
+        address_next  = REG_TBL_DATA;
+        data_next     = word;
+      end
+    endcase
+
+    host_align();
+    fork
+      begin
+        host_access(we_first, address_first, data_first, lead, rdata_first, taken_first);
+        host_access(we_next, address_next, data_next, lead, rdata_next, taken_next);
+      end
+      core_reset_after_ack(REG_PERIOD - margin, fall_time, release_time);
+    join
+
+    if (taken_first > fall_time)
+      fail($sformatf("testbench: %s: reg_ack not taken before the reset", what));
+    if (!we_first && rdata_first !== expect_first)
+      fail($sformatf("%s: read of %02h returned %08h, expected the value before the reset %08h",
+                     what, address_first, rdata_first, expect_first));
+    if (!we_next && rdata_next !== expect_next)
+      fail($sformatf("%s: next read of %02h returned %08h, expected %08h",
+                     what, address_next, rdata_next, expect_next));
+
+    // read-back
+    case (trial % 6)
+      0: begin
+        reg_expect(address_first, data_first, {what, ", first write"});
+        reg_expect(address_next, data_next, {what, ", next write"});
+      end
+      1: reg_expect(REG_IDLE_TIME, data_first, {what, ", first write"});
+      2: reg_expect(address_first, 0, {what, ", value after the reset"});
+      3: begin
+        reg_expect(REG_TBL_INDEX, data_next, {what, ", next write"});
+        reg_expect(REG_TBL_DATA, 32'h7E7E_0000 | trial, {what, ", entry after the written one"});
+        reg_write(REG_TBL_INDEX, sel << 8 | index);
+        reg_expect(REG_TBL_DATA, word, {what, ", first write"});
+      end
+      4: begin
+        reg_expect(REG_CTRL, 1, {what, ", first write"});
+        reg_expect(address_next, data_next, {what, ", next write"});
+      end
+      default: reg_expect(REG_TBL_DATA, word, {what, ", next write"});
+    endcase
+  endtask
+
+  task automatic test_reg_core_reset();
+    ack_watch = 1;
+
+    // reset before the next edge: the access is repeated
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 16; trial++)
+      ack_then_reset(trial % 4, (trial / 4) % 2, trial, 0.8 + 7.7 * ((trial * 5) % 16) / 15.0);
+
+    // reset after reg_ack was high at an edge: the access is finished
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 8; trial++)
+      ack_then_reset(trial % 4, trial / 4, 16 + trial, REG_PERIOD + 0.3 + 9.2 * rnd_unit());
+
+    // host with its output delay
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 12; trial++)
+      late_ack_reset(trial, host_leads[trial % 3]);
+
+    ack_watch = 0;
   endtask
 
   // --------------------------------------------------------------------------

@@ -4,7 +4,8 @@
 
 FORMAL_BUILD = build/formal/reg_front
 
-# The mutant of the sign-off run: ~acknowledge held at 1 in the start term
+# The mutant that the top's sign-off run of 3da0f35 left alive: ~acknowledge
+# held at 1 in the start term
 REG_FRONT_LINE   = assign start = reg_req & ~active & ~acknowledge;
 REG_FRONT_MUTANT = assign start = reg_req \& ~active \& 1'b1;
 
@@ -25,8 +26,9 @@ $(FORMAL_BUILD)/.copied: rtl/top_reg_front.v rtl/lib/sync_2ff.v tests/formal/reg
 	    { echo "reg-front-proof: the mutant was not made"; exit 1; }
 	touch $@
 
-# The proof must end in PASS, and both covers must be reached, so that the
-# host rules leave the accesses and the mutant's case possible
+# The proof must end in PASS, and all three covers must be reached, so that
+# the host and reset rules leave the accesses, the mutant's case and the
+# repeat after a core reset possible
 reg-front-proof: $(FORMAL_BUILD)/.copied
 	cd $(FORMAL_BUILD) && sby -f reg_front_mutant.sby proof > proof.log 2>&1; \
 	    grep -E 'summary|DONE' proof.log | tail -4; \
@@ -35,7 +37,7 @@ reg-front-proof: $(FORMAL_BUILD)/.copied
 	cd $(FORMAL_BUILD) && sby -f reg_front_mutant.sby reach > reach.log 2>&1; \
 	    grep -E 'Reached cover|DONE' reach.log | tail -4; \
 	    [ "$$(cut -d' ' -f1 reg_front_mutant_reach/status 2>/dev/null)" = PASS ] && \
-	    [ "$$(grep -c 'Reached cover statement' reach.log)" -ge 2 ] || \
+	    [ "$$(grep -c 'Reached cover statement' reach.log)" -ge 3 ] || \
 	    { echo "reg-front-proof: a cover was not reached"; exit 1; }
 
 # Without the host rules the mutant must show at a port

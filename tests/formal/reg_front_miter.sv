@@ -78,6 +78,21 @@ module reg_front_miter (
         if (cycle != 2'd3)
             assume (!reg_reset_n);
 
+    // The core reset lasts at least 40 ns, and its copy on clk_reg is
+    // released two edges after the pin, so the copy stays low for at least
+    // five clk_reg cycles once it has fallen
+    reg [2:0] core_reset_low = 3'd0;
+
+    always @(posedge clk_reg)
+        if (!core_reset_reg_n && core_reset_low != 3'd5)
+            core_reset_low <= core_reset_low + 3'd1;
+        else if (core_reset_reg_n)
+            core_reset_low <= 3'd0;
+
+    always @(*)
+        if (core_reset_low != 3'd0 && core_reset_low != 3'd5)
+            assume (!core_reset_reg_n);
+
 `ifndef NO_HOST_RULES
     // Host rules of the register port protocol
     always @(posedge clk_reg)
@@ -105,13 +120,21 @@ module reg_front_miter (
                         table_index_design == table_index_mutant);
         end
 
-    // Reachable under the host rules: a core access acknowledged, and a
-    // host holding its request for three cycles after the acknowledge
+    // Reachable under the host rules: a core access acknowledged, a host
+    // holding its request for three cycles after the acknowledge, and an
+    // acknowledge hidden by the core reset and then acknowledged again
+    reg hidden = 1'b0;
+
+    always @(posedge clk_reg)
+        if (u_design.acknowledge && !u_design.acknowledge_held && !core_reset_reg_n)
+            hidden <= 1'b1;
+
     always @(posedge clk_reg)
         if (past_valid && cycle == 2'd3) begin
             cover (ack_design && !$past(ack_design) && $past(request_design));
             cover (reg_req && ack_design && $past(reg_req && ack_design) &&
                    $past(reg_req && ack_design, 2));
+            cover (hidden && ack_design && !$past(ack_design) && reg_req);
         end
 
 endmodule

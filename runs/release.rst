@@ -116,3 +116,11 @@ The quad's sign-off step ran beside the hub's route, from 12:52, and gave
 SIGNOFF PASS in 654 s: 29 checks passed, the ``lock`` and ``record`` checks
 among them, setup +99.2 ps, hold +8.57 ps, IR 0.500%, as recorded.
 
+
+Folder lost
+-----------
+
+The machine was replaced before the build could go on, and the clone and
+its build folder were not kept, so the build of 53001af did not finish. The
+register port repair of a38b06d changes the top's RTL, so release 1.0 is
+built again from an empty folder with it (``runs/third_build.rst``).

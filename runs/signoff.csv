@@ -1,15 +1,15 @@
 name,figure,value
-xbar_hub,bench_cycles,23813
-xbar_hub,bench_idle_end_ns,3375.7
-xbar_hub,bench_idle_start_ns,435.7
+xbar_hub,bench_cycles,26101
+xbar_hub,bench_idle_end_ns,3395.7
+xbar_hub,bench_idle_start_ns,455.7
 xbar_hub,bench_min_stream_rate_pct,99.5
 xbar_hub,bench_rate_circulant_pct,97.3
 xbar_hub,bench_rate_interleaved_10_pct,99.7
 xbar_hub,bench_rate_interleaved_2_pct,99.8
 xbar_hub,bench_rate_interleaved_6_pct,100
 xbar_hub,bench_rate_sequential_pct,99.3
-xbar_hub,bench_workload_end_ns,27977.6
-xbar_hub,bench_workload_start_ns,16217.6
+xbar_hub,bench_workload_end_ns,30668.3
+xbar_hub,bench_workload_start_ns,18908.3
 xbar_hub,cell_area_um2,12785
 xbar_hub,core_area_um2,27553.8
 xbar_hub,die_area_um2,28032.5
@@ -47,17 +47,17 @@ xbar_quad_b1,setup_slack_ns,0.098917
 xbar_quad_b1,synth_cells,22399
 xbar_quad_b1,timed_endpoints,19662
 xbar_quad_b1,wire_length_um,248267
-xbar_top,bench_cycles,23813
-xbar_top,bench_idle_end_ns,3375.7
-xbar_top,bench_idle_start_ns,435.7
+xbar_top,bench_cycles,26101
+xbar_top,bench_idle_end_ns,3395.7
+xbar_top,bench_idle_start_ns,455.7
 xbar_top,bench_min_stream_rate_pct,99.5
 xbar_top,bench_rate_circulant_pct,97.3
 xbar_top,bench_rate_interleaved_10_pct,99.7
 xbar_top,bench_rate_interleaved_2_pct,99.8
 xbar_top,bench_rate_interleaved_6_pct,100
 xbar_top,bench_rate_sequential_pct,99.3
-xbar_top,bench_workload_end_ns,27977.6
-xbar_top,bench_workload_start_ns,16217.6
+xbar_top,bench_workload_end_ns,30668.3
+xbar_top,bench_workload_start_ns,18908.3
 xbar_top,cell_area_um2,494.539
 xbar_top,core_area_um2,95268
 xbar_top,die_area_um2,95948.4
@@ -71,17 +71,17 @@ xbar_top,setup_slack_ns,0.026242
 xbar_top,synth_cells,2888
 xbar_top,timed_endpoints,13114
 xbar_top,wire_length_um,85809.9
-xbar_top_b1,bench_cycles,23813
-xbar_top_b1,bench_idle_end_ns,3375.7
-xbar_top_b1,bench_idle_start_ns,435.7
+xbar_top_b1,bench_cycles,26101
+xbar_top_b1,bench_idle_end_ns,3395.7
+xbar_top_b1,bench_idle_start_ns,455.7
 xbar_top_b1,bench_min_stream_rate_pct,99.5
 xbar_top_b1,bench_rate_circulant_pct,97.8
 xbar_top_b1,bench_rate_interleaved_10_pct,99.7
 xbar_top_b1,bench_rate_interleaved_2_pct,99.8
 xbar_top_b1,bench_rate_interleaved_6_pct,100
 xbar_top_b1,bench_rate_sequential_pct,99.3
-xbar_top_b1,bench_workload_end_ns,27977.6
-xbar_top_b1,bench_workload_start_ns,16217.6
+xbar_top_b1,bench_workload_end_ns,30668.3
+xbar_top_b1,bench_workload_start_ns,18908.3
 xbar_top_b1,cell_area_um2,494.539
 xbar_top_b1,core_area_um2,95268
 xbar_top_b1,die_area_um2,95948.4

@@ -2791,6 +2791,7 @@ module xbar_tb;
     read_region(3072, 3072 + 17 * 16 - 1, 1);
 
     schedule_writes();
+    schedule_neighbours();
   endtask
 
   // Every block length in both tables, with table 0 written last at the index in use
@@ -2944,6 +2945,90 @@ module xbar_tb;
     // read back every word of the slots
     set_stream(11, 0, 0, 0);
     read_region(2048, 2048 + 24 * 32 - 1, 1);
+  endtask
+
+  // Table writes to entries that no stream holds or reaches, while all six
+  // decoder streams step through entries two or three beats at a time
+  task automatic schedule_neighbours();
+    int list[$];
+    int first  [6];
+    int step   [6];
+    int offset [6];
+    int left   [6];
+    int r;
+    int p;
+    int sel;
+    int spare;
+    int start_edge;
+    int start_count;
+
+    // readers on entries 80 to 87, writers on 88 to 95, each block 16 words
+    /* verilator unroll_disable */
+    for (int table_sel = 0; table_sel < 2; table_sel++)
+      for (int k = 0; k < 8; k++) begin
+        table_write(table_sel, 80 + k, (3456 + 128 * table_sel + 16 * k) | rnd_below(16) << 12 | 16 << 16
+                                       | rnd_below(2048) << 21);
+        table_write(table_sel, 88 + k, (3712 + 128 * table_sel + 16 * k) | rnd_below(16) << 12 | 16 << 16
+                                       | rnd_below(2048) << 21);
+      end
+    traffic_defaults();
+
+    // Beats per entry are drawn at random, because a regular walk can lock to
+    // the register clock and then never step in the cycle of a table write.
+    /* verilator unroll_disable */
+    for (int s = 0; s < 6; s++) begin
+      set_stream(6 + s, 2, 0, 0);
+      first[s]  = (s % 3 == 2) ? 88 : 80;
+      step[s]   = (s % 3 == 1) ? 4 : 0;
+      offset[s] = rnd_below(16);
+      left[s]   = 2 + rnd_below(2);
+    end
+    start_edge  = cycle;
+    start_count = accepts[6] + accepts[7] + accepts[8] + accepts[9] + accepts[10] + accepts[11];
+
+    // 64 writes per table to entries 140 to 147, whose blocks no stream uses
+    /* verilator unroll_disable */
+    for (int n = 0; n < 128; n++) begin
+      // queue more beats than one register access takes cycles
+      /* verilator unroll_disable */
+      for (int s = 0; s < 6; s++) begin
+        r = 6 + s;
+        /* verilator unroll_disable */
+        while (stream_port[r].size() < 128) begin
+          p = (first[s] + step[s]) << 4 | offset[s];
+          if (is_reader(r))
+            push_read(r, p);
+          else begin
+            physical(r, p, list);
+            push_write(r, p, pattern(300 + n, list[0]));
+          end
+          offset[s] = (offset[s] + 1) & 15;
+          left[s]--;
+          if (left[s] == 0) begin
+            step[s] = (step[s] + 1) % 8;
+            left[s] = 2 + rnd_below(2);
+          end
+        end
+      end
+
+      sel   = (n / 4) % 2;
+      spare = (n / 8) % 8;
+      if (n % 4 == 0)
+        reg_write(REG_TBL_INDEX, sel << 8 | (140 + spare));
+      reg_write(REG_TBL_DATA, (3968 + 16 * spare) | rnd_below(16) << 12 | (1 + rnd_below(16)) << 16
+                              | rnd_below(2048) << 21);
+    end
+    stop_traffic();
+    drain(3000);
+    $display("schedule: 128 table writes to unused entries while the decoder streams made %0d circulant requests in %0d cycles",
+             accepts[6] + accepts[7] + accepts[8] + accepts[9] + accepts[10] + accepts[11] - start_count,
+             cycle - start_edge);
+
+    // stepped blocks and the unused blocks read back
+    /* verilator unroll_disable */
+    for (int s = 6; s <= 11; s++)
+      set_stream(s, 0, 0, 0);
+    read_region(3456, 4095, 1);
   endtask
 
   // --------------------------------------------------------------------------

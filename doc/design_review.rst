@@ -173,7 +173,7 @@ The cases below were found while the models, RTL and benches were written.
    * - N6
      - low
      - A mutant that starts a second capture of the register command while ``reg_req`` is still held after ``reg_ack`` survives the top-level bench.
-     - None: the four-phase protocol holds the command stable while ``reg_req`` is high, so no port can show it. It stays listed as a survivor.
+     - None: the four-phase protocol holds the command stable while ``reg_req`` is high, so no port can show it. ``make reg-front-proof`` proves it equivalent under the protocol's host rules and the minimum core reset. The sign-off's draw on the current sources does not contain it.
      - ``xbar_tb +test=regs`` (requests held 1 to 4 cycles after ``reg_ack``)
    * - N7
      - low
@@ -194,6 +194,6 @@ The cases below were found while the models, RTL and benches were written.
      - medium
      - ``rst_core_n`` falls after ``reg_ack`` has risen but before the host's next ``clk_reg`` edge. The acknowledge stays high, so the host ends the access, and the core reset undoes the write.
      - ``reg_ack`` is gated by the front end's copy of the core reset until it has been high at an edge. One flop decides at that edge whether the host saw it, the access is taken back and repeated otherwise, and a repeat whose request the host has already dropped ends without an acknowledge.
-     - ``xbar_tb +test=reg_core_reset``
+     - ``xbar_tb +test=resets`` (its last part) and ``+test=reset_min``
 
 No requirement was eased by these reviews.

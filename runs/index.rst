@@ -66,6 +66,7 @@ dash means the stage did not produce the figure.
    quad, release  53001af    final, GDS            +93.6     0         +8.0       0           0      3,638       release.rst
    hub, release   53001af    final, GDS            +7.1      0         +5.2       0           0      12,785      release.rst
    top, release   53001af    final, GDS            -23.4     -23.4     +8.7       0           0      495         release.rst
+   quad, third    b0b8281    final, GDS            +93.6     0         +8.0       0           0      3,638       third_build.rst
    =============  =========  ====================  ========  ========  =========  ==========  =====  ==========  ======================
 
 WNS, TNS and hold are the flow's own reports; the sign-off figures of each

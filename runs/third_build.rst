@@ -1,0 +1,55 @@
+======================================================
+Third build from an empty folder, on a replaced machine
+======================================================
+
+The machine that held the built databases and the release build of
+``release.rst`` was replaced, and no build folder was kept. The register
+port repair (``reg_core_reset.rst``) changes the top's RTL, so the top and
+the B1 chip have to be laid out and signed off again in any case. The
+partitions' flow inputs are unchanged since the second build (046bc19).
+
+Run: ``make -j2 quad-final hub-final signoff-xbar_quad`` in the main
+checkout at b0b8281, with an empty build folder, started at 00:17. The
+quad's and the hub's stage inputs at b0b8281 equal those of every later
+commit, so this part serves the build of the repaired design. The top, the
+B1 ECO and the other sign-off steps follow with ``make -j2 signoff -o
+signoff-xbar_quad`` once the hub is final. Threads as pinned: quad 4, hub 12.
+
+Quad
+----
+
+The quad was built to GDS and signed off. Its final report equals that of
+the earlier builds (setup +93.6 ps, hold +8.0 ps, grant loop +226.0 ps),
+and its sign-off step gave SIGNOFF PASS in 801 s: 29 checks passed, the
+``record`` check among them, setup +99.2 ps, hold +8.57 ps, die area
+13,122 um², as recorded.
+
+.. table:: Quad stage times (seconds, GB)
+
+   ======================  ==============  ==============
+   Stage                   This build      Second build
+   ======================  ==============  ==============
+   Global placement        173, 1.2        120, 1.2
+   Detailed placement      69, 0.9         49, 0.9
+   Clock tree              105, 1.1        76, 1.1
+   Global route            195, 1.6        146, 1.6
+   Detailed route          4,051, 10.9     2,638, 10.9
+   Repair after routing    6,771, 12.5     3,824, 12.6
+   Final and GDS           94, 1.3         69, 1.3
+   Sign-off run            801             550
+   ======================  ==============  ==============
+
+The quad's stages took up to twice as long as in the second build, because
+the hub's global and detailed route, the bench and mutant runs of the
+register port repair and a CI run shared the 15 cores with them (load about
+15). The repair's first pass alone took 4,312 s.
+
+Memory
+------
+
+The hub's detailed route (33 GB) and the quad's repair (11.7 GB) left
+between 3 and 4 GB free from 01:58 to about 03:25. The side jobs of the
+bench work (Verilator and Yosys of the mutant runs) were stopped three times
+when free memory fell below 3.5 GB, and the quad's flow processes were made
+the kernel's first choice for an out-of-memory kill, so that the hub's route
+would survive one. No flow stage was killed.

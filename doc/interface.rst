@@ -493,8 +493,9 @@ A reset of ``rst_core_n`` with ``rst_reg_n`` high has the following effects:
   ``rst_core_n`` falls shortly before the edge, the host can still take
   ``reg_ack`` as high and end the access. The register port then sees
   ``reg_req`` low before the repeat ends, and it repeats the access without
-  raising ``reg_ack``. A write therefore takes effect after the reset in both
-  cases, and a read returns the word from before the reset to such a host.
+  raising ``reg_ack``. The host's next access is served after that repeat. A
+  write therefore takes effect after the reset in both cases, and a read
+  returns the word from before the reset to such a host.
 
 Register reset alone
 --------------------

@@ -649,8 +649,9 @@ the landings and link sections of the east half over most of the hub's height
 1836d42). The wires that run along the hub cross every horizontal cut of it,
 so their demand per micron of width does not fall with a taller hub. The hub
 therefore keeps the 76.8 um core of its first routed pass, which routes, at
-48.5% utilization at the floorplan, and the top widens with it. The built
-outline is compared with the derived one below.
+48.7% utilization at the floorplan against the 52% target, and the top
+widens with it. Both misses are listed in the project's pending list. The
+built outline is compared with the derived one below.
 
 .. table:: Derived and built outline
 

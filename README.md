@@ -107,7 +107,7 @@ The project needs these tools on the machine: the `signoff` command (sign-off of
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC by mode and routed database of every level of A0 and B1 in `build/handoff/`, with the grant-trace report of each revision |
 | `make -j2 signoff` | every level from a clean checkout: the flows of A0 to GDS, the B1 ECO, the whole sign-off run of each level of both revisions in `build/signoff/`, and the project's checks on A0 (floorplan targets among them) and on the B1 chip; two steps at a time, with each step's exit status and wall time in `build/signoff/status` |
 | `make release` | after `make -j2 signoff`: `signoff run --release` at every level with no row in `signoff/pending`, each in `build/signoff/LEVEL.release`; it names the levels held open and fails while any is |
-| `make reg-front-proof` | the proof that the register front end's surviving mutant is equivalent under the host rules, with `reg-front-proof-case`, its run without them |
+| `make reg-front-proof` | the proof that the register front end's mutant left alive at 3da0f35 is equivalent under the host and reset rules, with `reg-front-proof-case`, its run without them |
 | `make early` | `signoff --early` on every level |
 | `bash .ci/run` | what CI runs |
 

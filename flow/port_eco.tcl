@@ -144,7 +144,9 @@ dict for {port entry} $taken {
 if {[dict size $taken] == 0} {
     puts $report "no port net to buffer; the database is copied as it is"
     close $report
+    # A copy keeps the input's date, which make would take as out of date
     file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
+    file mtime $::env(STAGE_OUT) [clock seconds]
     exit
 }
 

@@ -48,15 +48,18 @@ Results on RTL
 
 .. table:: Checks of the repaired front end
 
-   ==========================================  ===========================  ===========================
-   Check                                       Before (c143f36)             After
-   ==========================================  ===========================  ===========================
-   Top bench, 12 runs                          10 pass, 2 fail              12 pass
-   Top coverage and mutants (sign-off)         not run                      pass, 1 survivor (hub)
-   Grant traces, A0 and B1 (``make test``)     not run                      pass
-   Four-state after reset (``make four-state``)  not run                    pass
-   Mutant proof (``make reg-front-proof``)     pass                         pass, 3 covers reached
-   ==========================================  ===========================  ===========================
+   ============================================  ================  ==========================
+   Check                                         Before (c143f36)  After
+   ============================================  ================  ==========================
+   Top bench, 12 runs                            10 pass, 2 fail   12 pass
+   Top coverage and mutants (sign-off)           not run           pass, 1 survivor (hub)
+   Grant traces, A0 and B1 (``make test``)       not run           pass
+   Four-state after reset (``make four-state``)  not run           pass
+   Mutant proof (``make reg-front-proof``)       pass              pass, 3 covers reached
+   ============================================  ================  ==========================
+
+The hub's survivor is caught by the ``schedule`` run of 4c7198b, after which
+the top's mutant check catches 30 of 30 (20 of 20 in control logic).
 
 The mutant proof failed on the first version of the repair: with the core
 reset's copy free to rise in the cycle after it fell, a repeat could end in

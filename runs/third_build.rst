@@ -1,6 +1,6 @@
-======================================================
+=======================================================
 Third build from an empty folder, on a replaced machine
-======================================================
+=======================================================
 
 The machine that held the built databases and the release build of
 ``release.rst`` was replaced, and no build folder was kept. The register
@@ -43,6 +43,60 @@ The quad's stages took up to twice as long as in the second build, because
 the hub's global and detailed route, the bench and mutant runs of the
 register port repair and a CI run shared the 15 cores with them (load about
 15). The repair's first pass alone took 4,312 s.
+
+Hub
+---
+
+The hub was built to GDS, but its route is not the route of the earlier
+builds, although its flow inputs are the same. Its placement and clock tree
+reports match the stages' usual figures, but the detailed route ends with
+1,118,341 um of wire and 1,229,384 vias (second build: 1,119,285 um and
+1,236,148 vias), and the first repair pass reads other paths. The quad's
+flow on the same machine repeats the earlier figures to the last digit, so
+the difference lies in the hub's route on this machine (tool build or
+threading); it was not found. The hub is therefore a new layout that its
+own sign-off run has to pass again.
+
+.. table:: Repair after routing of the hub, this build against the first build
+
+   ========  ===========================  ===========================
+   Pass      This build                   First build (e7eba39)
+   ========  ===========================  ===========================
+   1         -8.1 ps, TNS -23.8 ps, 63    -17.8 ps, 85 electrical
+             electrical misses; 4 nets    misses; route ended with
+             split, 22 cells new or       1,180 markers
+             sized, route ends with 0
+             markers
+   2         +13.3 ps, no repair needed   -1.0 ps, 331 nets routed
+                                          again
+   3         \-                           +7.1 ps, 1 hold buffer
+   Port ECO  no port net over 95% of its  one input port buffered
+             slew limit; copied as it is  beside its pin
+   Final     +13.3 ps, hold +5.9 ps,      +7.1 ps, hold +5.2 ps
+             clock 296.4 / 342.7 /
+             361.8 ps
+   ========  ===========================  ===========================
+
+.. table:: Hub stage times (seconds, GB)
+
+   ======================  ==============  ==============
+   Stage                   This build      Second build
+   ======================  ==============  ==============
+   Global placement        708, 1.9        501, 1.9
+   Detailed placement      155, 1.5        130, 1.5
+   Clock tree              321, 2.0        257, 2.0
+   Global route            2,720, 3.9      2,858, 3.9
+   Detailed route          8,470, 33.7     4,151, 36.5
+   Repair after routing    3,542, 37.3     5,993, 37.2
+   Port ECO                327, 2.9        1,757, 36.9
+   Final and GDS           281, 3.0        250, 3.0
+   ======================  ==============  ==============
+
+With no port to buffer, the port ECO stage copies its input database, and
+Tcl's ``file copy`` kept the input's date. Make then took the copy as older
+than the stage's content hash and ran the port ECO again when the graph was
+started. The stage now sets the copy's date (7316f74), and the port ECO and
+the final stage ran once more with that script, with the same result.
 
 Memory
 ------

@@ -107,3 +107,25 @@ bench work (Verilator and Yosys of the mutant runs) were stopped three times
 when free memory fell below 3.5 GB, and the quad's flow processes were made
 the kernel's first choice for an out-of-memory kill, so that the hub's route
 would survive one. No flow stage was killed.
+
+Second part of the graph
+------------------------
+
+Run: ``make -j3 signoff -o signoff-xbar_quad`` at 7316f74, started at 05:04
+once the hub was final. Three steps run at a time, because the hub's
+sign-off (about 15 GB), the B1 quad's ECO and sign-off (12 GB) and the top's
+flow (10 GB) fit in memory together.
+
+* The B1 ECO on the rebuilt quad gives the same summary as before (26 cells
+  added, 0 moved, 54 nets routed again, 0 route markers, setup +93.6 to
+  +93.7 ps, grant loop +226.0 to +226.3 ps), and the B1 quad's sign-off
+  gives SIGNOFF PASS with 30 checks passed, ``frozen`` and ``record`` among
+  them (setup +98.9 ps, hold +8.72 ps), in 3,025 s with the ECO.
+* The top's flow, the first on the repaired register port, reads setup
+  -75.1 ps after global route with 0 overflow. Its worst paths run from
+  ``scan_en`` into the register front end's scan flops, the flow report's
+  known path that sign-off's modes hold constant.
+* The session ended at 06:15 with the top in its repair after routing and
+  the hub's sign-off run 68 minutes in. Neither result is known, and the
+  top's sign-off, the own checks and the B1 chip's run have not started.
+  The graph goes on with the same command in the same folder.

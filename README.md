@@ -10,12 +10,12 @@ Atacamite-XBAR is the detector-decoder LLR crossbar of a hard-disk read-channel 
 
 **The design is not signed off.** The register port front end was repaired at a38b06d: an acknowledge that a core reset hides before the host's next `clk_reg` edge is now taken back and the access repeated after the reset, as the Atacamite-XBAR Interface requires (section Core reset alone; `runs/reg_core_reset.rst`). The top's RTL therefore differs from the top that was laid out and signed off at 3da0f35, and the top and the B1 chip must be laid out and signed off again. The top and B1 chip figures below are those of the design before the repair, and they are marked so. The hub and the quads are unchanged by the repair.
 
-That work started from an empty build folder on a replaced machine (`runs/third_build.rst`). The quad has been built to GDS again, with the same final report as before, and its sign-off gives SIGNOFF PASS with its recorded figures (801 s). The hub's flow was still running when this state was recorded (see that record for the stage it reached); the top, the B1 ECO, the other sign-off runs, the own checks, `make release` and `make handoff` follow with `make -j2 signoff -o signoff-xbar_quad` in the same folder.
+That work started from an empty build folder on a replaced machine (`runs/third_build.rst`). The quad has been built to GDS again, with the same final report as before, and its sign-off gives SIGNOFF PASS with its recorded figures (801 s). The B1 ECO on it gives the same 26 cells, and the B1 quad gives SIGNOFF PASS again, recorded (7316f74). The hub was built to GDS too, but its route on this machine differs from the earlier builds' (same inputs; cause not found), and it ends at setup +13.3 ps and hold +5.9 ps in the flow's report; its sign-off run had not finished when this state was recorded. The repaired top had been routed and was in its repair after routing. The top's and the B1 chip's sign-off, the own checks, `make release` and `make handoff` follow with `make -j3 signoff -o signoff-xbar_quad` in the same folder.
 
 On RTL, the repaired design passes every bench run at every level (the top's 12 runs, with the new core-reset part of `resets` and the new table-write phase of `schedule`), the top's coverage and mutant check (30 of 30 and 20 of 20 in control logic caught, commit 4c7198b), `make test` (A0 20 of 20 and B1 23 of 23 grant traces equal to the model), `make four-state` and `make reg-front-proof`.
 
 - The bank quad and the B1 quad give SIGNOFF PASS, recorded, and pass the release bars (B1 quad at 3da0f35; the quad again in this build).
-- The hub gives SIGNOFF OPEN at 3da0f35: every check passes (28) and its record is written, but its die area (28,032 um²) is over the locked goal of 24,570 um². Setup +6.87 ps, hold +4.74 ps, worst data slew 312.9 ps. Its floorplan check now holds it to the specification's 52% starting utilization and fails at 48.7%, a miss listed in `signoff/pending` as `hub-check`.
+- The hub gave SIGNOFF OPEN at 3da0f35, on the route of the earlier builds: every check passes (28) and its record is written, but its die area (28,032 um²) is over the locked goal of 24,570 um². Setup +6.87 ps, hold +4.74 ps, worst data slew 312.9 ps. Its floorplan check now holds it to the specification's 52% starting utilization and fails at 48.7%, a miss listed in `signoff/pending` as `hub-check`.
 - Before the repair, the top gave SIGNOFF OPEN at 3da0f35 (28 checks passed, DRC and LVS among them; the hub's run and the die-area goal open), and so did the B1 chip (29 passed), with every own check passing.
 
 The die-area goals were set from the hub's cell area before scan insertion, and the hub at that width did not route. They are taken as a misstatement of the requirements and stand as open rows of `signoff/pending`, with the hub's starting utilization that follows from the same width. Each figure names its run and commit.
@@ -79,7 +79,7 @@ Closed in this state:
 - The B1 chip before the repair: the frozen A0 top and hub with the B1 quads, streamed again whenever the A0 top changes; all its checks but the hub's run and the die-area goal pass (`runs/port_eco_grid.rst`), and the own checks on it pass (`runs/b1_chip_checks.rst`, again in `runs/signoff_graph.rst`).
 
 Open:
-- The repaired top and the B1 chip: layout, sign-off and own checks. Until then the top's and the B1 chip's figures are of the top before the repair. The build from an empty folder that does this (`runs/third_build.rst`) has the quad final and signed off; it goes on with `make -j2 signoff -o signoff-xbar_quad` in the same folder.
+- The repaired top and the B1 chip: layout, sign-off and own checks, and the sign-off of the hub's new route. Until then the top's and the B1 chip's figures are of the top before the repair, and the hub's of its earlier route. The build from an empty folder that does this (`runs/third_build.rst`) has the quad, the hub and the B1 quad final, the quad and the B1 quad signed off, and the top routed; it goes on with `make -j3 signoff -o signoff-xbar_quad` in the same folder.
 - The hub's starting utilization: 48.7% against 52% (`hub-check`), from the same width as the die-area goal.
 - The die-area goals of the hub and the top, a misstatement of the requirements (see `signoff/pending`). With them the hub's and the top's runs are SIGNOFF OPEN and not PASS, and the top's and the B1 chip's `levels` check reads the hub's run as not passed.
 - The graph's last step, the own checks on the B1 chip, has run inside `make signoff` on the built databases (`runs/signoff_graph.rst`), but not yet in a build from an empty folder.

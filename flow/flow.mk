@@ -204,7 +204,26 @@ $$($(1)_BUILD)/9_port.odb: $$($(1)_BUILD)/port_eco.sha
 	    REPORTS=$$($(1)_BUILD)/reports $$($(1)_STAGE) \
 	    $$(OPENROAD) $(FLOW_ROOT)/port_eco.tcl > $$($(1)_LOG)/9_port.log 2>&1
 
-$(1)_FINAL_IN = $$($(1)_BUILD)/$$(if $$(filter 1,$$($(1)_PORT_ECO)),9_port.odb,9_eco.odb)
+$(1)_PIN_IN = $$($(1)_BUILD)/$$(if $$(filter 1,$$($(1)_PORT_ECO)),9_port.odb,9_eco.odb)
+
+# A level that names pins in PIN_ECO_PINS takes the repaired block through
+# the scripted ECO of pin_eco.tcl (each named partition pin fed from a new
+# buffer nearer its source) before its final stage; it reads its own
+# extraction of its input.
+$$($(1)_BUILD)/pin_eco.sha: FORCE | $$($(1)_PIN_IN)
+	$$(call content_hash,$$($(1)_PIN_IN) $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
+	    $(FLOW_ROOT)/extract.tcl $(FLOW_ROOT)/pin_eco.tcl $(PROJECT)/constraints/$(2).sdc $$($(1)_VIEW_INPUTS), \
+	    $$($(1)_PIN_ECO_PINS) $$($(1)_PIN_ECO_REACH_UM) $$($(1)_PIN_ECO_MARGIN_PS))
+
+$$($(1)_BUILD)/9_pin.odb: $$($(1)_BUILD)/pin_eco.sha
+	STAGE_IN=$$($(1)_PIN_IN) STAGE_OUT=$$($(1)_BUILD)/reports/9_pin_in.spef $$($(1)_STAGE) \
+	    $$(OPENROAD) $(FLOW_ROOT)/extract.tcl > $$($(1)_LOG)/9_pin_extract.log 2>&1
+	STAGE_IN=$$($(1)_PIN_IN) STAGE_OUT=$$@ ECO_SPEF=$$($(1)_BUILD)/reports/9_pin_in.spef \
+	    REPORTS=$$($(1)_BUILD)/reports PIN_ECO_PINS='$$($(1)_PIN_ECO_PINS)' \
+	    PIN_ECO_REACH_UM=$$($(1)_PIN_ECO_REACH_UM) PIN_ECO_MARGIN_PS=$$($(1)_PIN_ECO_MARGIN_PS) $$($(1)_STAGE) \
+	    $$(OPENROAD) $(FLOW_ROOT)/pin_eco.tcl > $$($(1)_LOG)/9_pin.log 2>&1
+
+$(1)_FINAL_IN = $$(if $$($(1)_PIN_ECO_PINS),$$($(1)_BUILD)/9_pin.odb,$$($(1)_PIN_IN))
 
 $$($(1)_BUILD)/final.sha: FORCE | $$($(1)_FINAL_IN)
 	$$(call content_hash,$$($(1)_FINAL_IN) $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
@@ -226,12 +245,13 @@ $$($(1)_BUILD)/6_final.png: $$($(1)_BUILD)/6_final.odb $(FLOW_ROOT)/picture.py
 	FLOW_HOME=$$(FLOW_HOME) klayout -zz -r $(FLOW_ROOT)/picture.py -rd level_vars=$$($(1)_BUILD)/vars.tcl \
 	    -rd odb_def=$$($(1)_BUILD)/6_final.def -rd out=$$@ -rd size=900 -rd marked="$$($(1)_MARKED)"
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-port-eco $(1)-final
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-port-eco $(1)-pin-eco $(1)-final
 $(1)-cts:   $$($(1)_BUILD)/7_cts.odb
 $(1)-grt:   $$($(1)_BUILD)/8_grt.odb
 $(1)-route: $$($(1)_BUILD)/9_route.odb
 $(1)-eco:   $$($(1)_BUILD)/9_eco.odb
 $(1)-port-eco: $$($(1)_BUILD)/9_port.odb
+$(1)-pin-eco: $$($(1)_BUILD)/9_pin.odb
 $(1)-final: $$($(1)_BUILD)/6_final.odb $$($(1)_BUILD)/6_final.gds $$($(1)_BUILD)/6_final.png
 
 endef

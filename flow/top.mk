@@ -162,6 +162,16 @@ top-place:        $(top_BUILD)/6_placed.odb $(top_BUILD)/6_placed.png
 top_CTS_TCL     = $(FLOW_ROOT)/xbar_top/clock_tree.tcl
 
 top_VIEW_INPUTS = $(TOP_VIEWS) $(TOP_CLOCK)
+
+# The core reset reaches the hub's rst_core_n down the west strip, up the
+# channel to the quads' resets and back along the south strip. On the views
+# that path met with +25.7 ps in the routed top on the repaired register
+# port, but flat timing read -21.9 ps, since the hub's view carries no
+# on-chip variation derate on the hub's 600 ps behind the pin. The pin ECO
+# feeds the pin from the west strip's net at the strip's corner instead.
+top_PIN_ECO_PINS      = u_hub/rst_core_n
+top_PIN_ECO_REACH_UM  = 80
+top_PIN_ECO_MARGIN_PS = 60
 top_GDS_ARGS    = ADDITIONAL_GDS='$(abspath $(quad_BUILD))/6_final.gds $(abspath $(hub_BUILD))/6_final.gds'
 $(eval $(call back_end_rules,top,xbar_top))
 

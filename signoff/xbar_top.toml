@@ -5,6 +5,12 @@
 include = "signoff/xbar_top.limits.toml"
 design  = "design.json"
 
+# Patience multiplies every tool's time-out. In the third build the hub's
+# timing audit at func/SS ran past its 60 minutes, with the top's repair, a
+# CI run and the own checks beside it, so that its clocks, sdc, constrained
+# and exceptions checks failed unjudged.
+patience = 3
+
 [files]
 synth = "build/xbar_top/1_synth.v"
 odb   = "build/xbar_top/6_final.odb"

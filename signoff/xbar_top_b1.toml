@@ -5,6 +5,12 @@
 include = "signoff/xbar_top.limits.toml"
 design  = "eco/b1/xbar_top_b1.json"
 
+# Patience multiplies every tool's time-out. In the third build the hub's
+# timing audit at func/SS ran past its 60 minutes, with the top's repair, a
+# CI run and the own checks beside it, so that its clocks, sdc, constrained
+# and exceptions checks failed unjudged.
+patience = 3
+
 # The frozen A0 top and hub, and the B1 quad of the ECO's folder, whose own
 # run gives the quad's verdict
 [vars]

@@ -176,3 +176,16 @@ top_GDS_ARGS    = ADDITIONAL_GDS='$(abspath $(quad_BUILD))/6_final.gds $(abspath
 $(eval $(call back_end_rules,top,xbar_top))
 
 $(top_BUILD)/cts.sha: | $(TOP_CLOCK)
+
+# The pin ECO's own check, seen to fail: with a margin of 1000 ps that no
+# pin reaches, the stage must stop after its route and write no database.
+.PHONY: top-pin-eco-case
+top-pin-eco-case: $(top_BUILD)/9_pin.odb
+	@mkdir -p $(top_BUILD)/pin_eco_case
+	rm -f $(top_BUILD)/pin_eco_case/9_pin.odb $(top_BUILD)/pin_eco_case/9_pin.odb.partial
+	STAGE_IN=$(top_PIN_IN) STAGE_OUT=$(top_BUILD)/pin_eco_case/9_pin.odb \
+	    ECO_SPEF=$(top_BUILD)/reports/9_pin_in.spef REPORTS=$(top_BUILD)/pin_eco_case \
+	    PIN_ECO_PINS='$(top_PIN_ECO_PINS)' PIN_ECO_REACH_UM=$(top_PIN_ECO_REACH_UM) PIN_ECO_MARGIN_PS=1000 \
+	    $(top_STAGE) $(OPENROAD) $(FLOW_ROOT)/pin_eco.tcl > $(top_LOG)/pin_eco_case.log 2>&1 || true
+	@grep 'pin_eco: below 1000' $(top_LOG)/pin_eco_case.log
+	@test ! -f $(top_BUILD)/pin_eco_case/9_pin.odb

@@ -126,6 +126,102 @@ flow (10 GB) fit in memory together.
   ``scan_en`` into the register front end's scan flops, the flow report's
   known path that sign-off's modes hold constant.
 * The session ended at 06:15 with the top in its repair after routing and
-  the hub's sign-off run 68 minutes in. Neither result is known, and the
-  top's sign-off, the own checks and the B1 chip's run have not started.
-  The graph goes on with the same command in the same folder.
+  the hub's sign-off run 68 minutes in. Both were stopped.
+
+Third part of the graph
+-----------------------
+
+Run: ``make -j3 signoff -o signoff-xbar_quad -o signoff-xbar_quad_b1`` at
+c786964 in the same folder, started at 06:53, beside a CI run in a fresh
+clone (25 of 25 steps passed in 2,504 s).
+
+Top repair after routing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's repair ran its three passes. The first added one slew buffer and
+one hold buffer (hold -10.5 ps on a scan input of ``u_config``, to
++10.0 ps). All three passes read setup -16.3 ps, TNS -27.0 ps on
+``scan_en`` into the hub and into ``u_quad0``, the flow report's known path
+that sign-off's modes hold constant and that the setup repair cannot buffer
+(RSZ-0075). The second and the third pass changed nothing, but each still
+routed the block again.
+
+.. table:: Top stage times (seconds, GB)
+
+   ======================  ==============
+   Stage                   This build
+   ======================  ==============
+   Clock tree              124, 1.0
+   Global route            165, 1.6
+   Detailed route          1,999, 10.3
+   Repair pass 1           1,040, 8.4
+   Repair pass 2           787, 8.4
+   Repair pass 3           715, 8.6
+   Pin ECO                 798, 8.5
+   Final                   38, 0.9
+   ======================  ==============
+
+Flat timing finds the core reset late at the hub
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks on the final netlists ran flat timing across the hierarchy
+(``make flat-timing``), which failed at slow/func:
+
+.. code-block:: text
+
+   FAIL  boundary through u_hub         setup -21.9 ps (TNS -41.8), hold 49.2 ps (TNS 0.0)
+   setup       -21.9  u_reset/core_reset_n$_DFF_P_/QN -> u_hub/gen_link[0].u_link/req_valid[12]$_SDFF_PN0_/D
+   setup       -14.5  u_reset/core_reset_n$_DFF_P_/QN -> u_hub/gen_read[1].u_reorder/buffered$_SDFF_PN0_/D
+   setup        -2.3  u_reset/core_reset_n$_DFF_P_/QN -> u_hub/gen_read[0].u_reorder/outstanding[2]$_SDFF_PN0_/D
+
+The top's own timing on the hub's view read +25.7 ps at ``u_hub/rst_core_n``
+for the same path. The view's setup value at that pin (347.6 ps) folds the
+hub's 646 ps of reset fan-out and its 277 ps of clock latency into one
+number without the SDC's 5% derate, which flat timing applies inside the
+hub too: about 45 ps, the difference seen.
+
+The path itself had grown with the new placement. The reset runs from
+``u_reset`` at the top of the west strip (2, 256 um) down the strip to its
+corner (2, 10 um), then up the channel to the quads' resets (84, 73 um), back
+to the south strip (43, 10 um) and to the hub's pin (61, 12 um): 434 ps from
+the flop's clock pin to the hub's pin, against the hub's input budget of
+350 ps.
+
+Pin ECO (c8ac9e5)
+~~~~~~~~~~~~~~~~~
+
+``flow/pin_eco.tcl`` is a new scripted stage between the repair and the
+final stage, for the pins that the top names (``top_PIN_ECO_PINS``, here
+``u_hub/rst_core_n``). It walks back the pin's chain of buffers, takes the
+net nearest the source with a pin within 80 um of the partition pin, and
+drives the partition pin from one new buffer beside that pin; only the new
+buffer is placed, and the three changed nets are routed again. It fails
+when the pin's setup slack, read on an extraction of the written database,
+stays below 60 ps, and it then writes no database. ``make top-pin-eco-case``
+runs it with a margin of 1000 ps.
+
+.. code-block:: text
+
+   u_hub/rst_core_n: before setup 25.7 ps, hold 280.7 ps
+     chain net net1500                  driver wire1501                     nearest pin 60.7 um
+     tap on net1500 beside strip_buffer_2/A
+   u_hub/rst_core_n: buffer pin_eco_buffer_1 at (2.03, 9.86) um drives it from net1500
+   router markers after the route: 0
+   u_hub/rst_core_n: after setup 176.4 ps, hold 181.6 ps
+
+(excerpt of ``build/xbar_top/reports/pin_eco.summary``). Flat timing at
+slow/func then passes: setup +7.1 ps, on the top's own path from the core
+reset synchronizer to the ``ing_wr_ready`` port (the flow's report read
++17.0 ps there with both corners loaded), and +36.5 ps through the hub.
+
+Hub sign-off time-out
+~~~~~~~~~~~~~~~~~~~~~
+
+The hub's sign-off run (4,894 s) passed every check that it judged, but its
+timing audit at func/SS had not ended after its 60-minute time-out, so
+``clocks``, ``sdc``, ``constrained`` and ``exceptions`` failed unjudged and
+``record`` missed their three figures: SIGNOFF FAIL. The audit ran at one
+thread beside the top's repair, the CI run and the own checks. The hub,
+top and B1 chip configurations now set ``patience = 3``, and the graph was
+started again at c8ac9e5 (08:30) with the top's final stage after the pin
+ECO.

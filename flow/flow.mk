@@ -208,19 +208,23 @@ $(1)_PIN_IN = $$($(1)_BUILD)/$$(if $$(filter 1,$$($(1)_PORT_ECO)),9_port.odb,9_e
 
 # A level that names pins in PIN_ECO_PINS takes the repaired block through
 # the scripted ECO of pin_eco.tcl (each named partition pin fed from a new
-# buffer nearer its source) before its final stage; it reads its own
-# extraction of its input.
+# buffer nearer its source, and delay at the partition pins whose hold on
+# the views is short) before its final stage; it reads its own extraction
+# of its input.
 $$($(1)_BUILD)/pin_eco.sha: FORCE | $$($(1)_PIN_IN)
 	$$(call content_hash,$$($(1)_PIN_IN) $$($(1)_BUILD)/vars.tcl $(FLOW_ROOT)/setup.tcl \
 	    $(FLOW_ROOT)/extract.tcl $(FLOW_ROOT)/pin_eco.tcl $(PROJECT)/constraints/$(2).sdc $$($(1)_VIEW_INPUTS), \
-	    $$($(1)_PIN_ECO_PINS) $$($(1)_PIN_ECO_REACH_UM) $$($(1)_PIN_ECO_MARGIN_PS))
+	    $$($(1)_PIN_ECO_PINS) $$($(1)_PIN_ECO_REACH_UM) $$($(1)_PIN_ECO_MARGIN_PS) \
+	    $$($(1)_PIN_ECO_HOLD_INSTANCES) $$($(1)_PIN_ECO_HOLD_MARGIN_PS) $$($(1)_PIN_ECO_HOLD_SETUP_PS))
 
 $$($(1)_BUILD)/9_pin.odb: $$($(1)_BUILD)/pin_eco.sha
 	STAGE_IN=$$($(1)_PIN_IN) STAGE_OUT=$$($(1)_BUILD)/reports/9_pin_in.spef $$($(1)_STAGE) \
 	    $$(OPENROAD) $(FLOW_ROOT)/extract.tcl > $$($(1)_LOG)/9_pin_extract.log 2>&1
 	STAGE_IN=$$($(1)_PIN_IN) STAGE_OUT=$$@ ECO_SPEF=$$($(1)_BUILD)/reports/9_pin_in.spef \
 	    REPORTS=$$($(1)_BUILD)/reports PIN_ECO_PINS='$$($(1)_PIN_ECO_PINS)' \
-	    PIN_ECO_REACH_UM=$$($(1)_PIN_ECO_REACH_UM) PIN_ECO_MARGIN_PS=$$($(1)_PIN_ECO_MARGIN_PS) $$($(1)_STAGE) \
+	    PIN_ECO_REACH_UM=$$($(1)_PIN_ECO_REACH_UM) PIN_ECO_MARGIN_PS=$$($(1)_PIN_ECO_MARGIN_PS) \
+	    PIN_ECO_HOLD_INSTANCES='$$($(1)_PIN_ECO_HOLD_INSTANCES)' PIN_ECO_HOLD_MARGIN_PS=$$($(1)_PIN_ECO_HOLD_MARGIN_PS) \
+	    PIN_ECO_HOLD_SETUP_PS=$$($(1)_PIN_ECO_HOLD_SETUP_PS) $$($(1)_STAGE) \
 	    $$(OPENROAD) $(FLOW_ROOT)/pin_eco.tcl > $$($(1)_LOG)/9_pin.log 2>&1
 
 $(1)_FINAL_IN = $$(if $$($(1)_PIN_ECO_PINS),$$($(1)_BUILD)/9_pin.odb,$$($(1)_PIN_IN))

@@ -21,12 +21,27 @@
 # drives the partition pin alone. The pin's old net keeps its other loads.
 # Only the new buffer is placed; the changed nets are routed again.
 #
+# The same derate is missing from hold: flat timing reads hold at a
+# partition's input about 12 ps worse than the view does (ing_wr_data into
+# the hub's skid flops: +11.8 ps on the view, -0.6 ps flat at fast/shift).
+# For every input pin of the instances named in PIN_ECO_HOLD_INSTANCES whose
+# hold slack on the view (fast corner) lies below PIN_ECO_HOLD_MARGIN_PS,
+# the stage adds delay: where the pin's setup slack is at least
+# PIN_ECO_HOLD_SETUP_PS, one BUFx2_ASAP7_75t_R beside the pin drives the pin
+# alone; where it is less, the buffer that drives the pin, if it is an LVT
+# or SLVT buffer, is swapped in place for its RVT twin, which keeps its pin
+# shapes and wires.
+#
 # Environment: STAGE_IN (9_eco.odb), STAGE_OUT, ECO_SPEF (the extraction of
 # STAGE_IN, from extract.tcl in a session of its own), REPORTS,
 # PIN_ECO_PINS (instance/pin names), PIN_ECO_REACH_UM (default 80),
 # PIN_ECO_MARGIN_PS (default 60: the slack that each pin must have after
 # the ECO, read on an extraction of the written database, at the slow
-# corner; the stage fails below it, and leaves no STAGE_OUT).
+# corner; the stage fails below it, and leaves no STAGE_OUT),
+# PIN_ECO_HOLD_INSTANCES (partition instances, may be empty),
+# PIN_ECO_HOLD_MARGIN_PS (default 15), PIN_ECO_HOLD_SETUP_PS (default 150).
+# The stage also fails when a pin that got a buffer stays below the hold
+# margin, or when any pin that it changed ends with a setup or hold miss.
 # The summary (pin_eco.summary) lists each pin, the chain, the tap and the
 # slacks before and after.
 
@@ -42,7 +57,20 @@ set margin_ps 60
 if {[info exists ::env(PIN_ECO_MARGIN_PS)]} {
     set margin_ps $::env(PIN_ECO_MARGIN_PS)
 }
-foreach {name value} [list PIN_ECO_REACH_UM $reach_um PIN_ECO_MARGIN_PS $margin_ps] {
+set hold_instances {}
+if {[info exists ::env(PIN_ECO_HOLD_INSTANCES)]} {
+    set hold_instances $::env(PIN_ECO_HOLD_INSTANCES)
+}
+set hold_margin_ps 15
+if {[info exists ::env(PIN_ECO_HOLD_MARGIN_PS)]} {
+    set hold_margin_ps $::env(PIN_ECO_HOLD_MARGIN_PS)
+}
+set hold_setup_ps 150
+if {[info exists ::env(PIN_ECO_HOLD_SETUP_PS)]} {
+    set hold_setup_ps $::env(PIN_ECO_HOLD_SETUP_PS)
+}
+foreach {name value} [list PIN_ECO_REACH_UM $reach_um PIN_ECO_MARGIN_PS $margin_ps \
+        PIN_ECO_HOLD_MARGIN_PS $hold_margin_ps PIN_ECO_HOLD_SETUP_PS $hold_setup_ps] {
     if {![string is double -strict $value] || $value <= 0} {
         error "$name must be a positive number, not '$value'"
     }
@@ -55,11 +83,22 @@ set buffer_master [[ord::get_db] findMaster $buffer_master_name]
 if {$buffer_master eq "NULL"} {
     error "no master $buffer_master_name"
 }
+set hold_master_name BUFx2_ASAP7_75t_R
+set hold_master [[ord::get_db] findMaster $hold_master_name]
+if {$hold_master eq "NULL"} {
+    error "no master $hold_master_name"
+}
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Setup slack (ps) at a pin at the slow corner, and hold slack at the fast
 proc pin_slacks {pin_name} {
-    set pin [get_pins $pin_name]
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+        set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $pin_name]]
+    }
+    if {[llength $pin] != 1} {
+        error "pin $pin_name not found in the timing graph"
+    }
     set setup [get_property $pin slack_max]
     set hold [get_property $pin slack_min]
     if {$setup eq "" || $hold eq ""} {
@@ -193,7 +232,68 @@ foreach pin_name $::env(PIN_ECO_PINS) {
         [[$tap_iterm getInst] getName] [[$tap_iterm getMTerm] getName]]
 }
 
-if {[dict size $taps] == 0} {
+# ----------------------------------------------------------------------------
+# Hold at partition pins
+# ----------------------------------------------------------------------------
+
+set hold_buffers {}
+set swaps {}
+puts $report [format "hold: instances {%s}, margin %.1f ps, buffer where setup is at least %.1f ps" \
+    $hold_instances $hold_margin_ps $hold_setup_ps]
+foreach inst_name $hold_instances {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "no instance $inst_name"
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set pin_name $inst_name/[[$iterm getMTerm] getName]
+        if {[dict exists $taps $pin_name]} {
+            continue
+        }
+        lassign [pin_slacks $pin_name] setup hold
+        if {$hold >= $hold_margin_ps} {
+            continue
+        }
+        if {$setup >= $hold_setup_ps} {
+            dict set hold_buffers $pin_name [list $iterm $setup $hold]
+            continue
+        }
+        set driver [driver_iterm $net]
+        set swapped ""
+        if {$driver ne "NULL" && [is_buffer [$driver getInst]]
+                && [regexp {^(.*_ASAP7_75t_)(L|SL)$} [[[$driver getInst] getMaster] getName] -> stem]} {
+            set twin [[ord::get_db] findMaster ${stem}R]
+            if {$twin ne "NULL"} {
+                set swapped [list [$driver getInst] [[[$driver getInst] getMaster] getName] ${stem}R]
+            }
+        }
+        if {$swapped eq ""} {
+            puts $report [format "%s: hold %.1f ps, setup %.1f ps: no buffer to swap, left as it is" \
+                $pin_name $hold $setup]
+            continue
+        }
+        dict set swaps $pin_name [concat [list $setup $hold] $swapped]
+    }
+}
+dict for {pin_name entry} $hold_buffers {
+    lassign $entry iterm setup hold
+    puts $report [format "%s: hold %.1f ps, setup %.1f ps: buffer" $pin_name $hold $setup]
+}
+dict for {pin_name entry} $swaps {
+    lassign $entry setup hold driver from to
+    puts $report [format "%s: hold %.1f ps, setup %.1f ps: %s from %s to %s" $pin_name $hold $setup \
+        [$driver getName] $from $to]
+}
+puts $report [format "hold: %d pins buffered, %d drivers swapped" [dict size $hold_buffers] [dict size $swaps]]
+
+if {[dict size $taps] == 0 && [dict size $hold_buffers] == 0 && [dict size $swaps] == 0} {
     puts $report "no pin to feed; the database is copied as it is"
     close $report
     file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
@@ -245,6 +345,40 @@ dict for {pin_name entry} $taps {
     dict set rerouted [$fed getName] $fed
     puts $report [format "%s: buffer %s at (%.2f, %.2f) um drives it from %s" $pin_name $name \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$tap_net getName]]
+}
+
+set index 0
+dict for {pin_name entry} $hold_buffers {
+    lassign $entry target
+    incr index
+    set name pin_hold_buffer_$index
+    set buffer [odb::dbInst_create $block $hold_master $name]
+    set fed [odb::dbNet_create $block ${name}_net]
+    if {$buffer eq "NULL" || $fed eq "NULL"} {
+        error "$name exists already"
+    }
+    lassign [iterm_xy $target] x y
+    set width [$hold_master getWidth]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $site_height)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set old_net [$target getNet]
+    $target disconnect
+    $target connect $fed
+    [$buffer findITerm A] connect $old_net
+    [$buffer findITerm Y] connect $fed
+    if {[$old_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$old_net getWire]
+    }
+    dict set rerouted [$old_net getName] $old_net
+    dict set rerouted [$fed getName] $fed
+}
+dict for {pin_name entry} $swaps {
+    lassign $entry setup hold driver from to
+    if {![$driver swapMaster [[ord::get_db] findMaster $to]]} {
+        error "[$driver getName]: swap from $from to $to failed"
+    }
 }
 
 # Only the new buffers may move while they are legalized
@@ -300,6 +434,20 @@ dict for {pin_name entry} $taps {
         lappend short $pin_name
     }
 }
+dict for {pin_name entry} $hold_buffers {
+    lassign [pin_slacks $pin_name] setup hold
+    puts $report [format "%s: after hold %.1f ps, setup %.1f ps (buffer)" $pin_name $hold $setup]
+    if {$hold < $hold_margin_ps || $setup < 0} {
+        lappend short $pin_name
+    }
+}
+dict for {pin_name entry} $swaps {
+    lassign [pin_slacks $pin_name] setup hold
+    puts $report [format "%s: after hold %.1f ps, setup %.1f ps (swap)" $pin_name $hold $setup]
+    if {$hold < 0 || $setup < 0} {
+        lappend short $pin_name
+    }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/pin_eco.drv.rpt
 close $report
 file delete $::env(REPORTS)/pin_eco.spef
@@ -307,6 +455,6 @@ if {$marker_count > 0} {
     error "pin_eco: the route left $marker_count markers (pin_eco.drc.rpt)"
 }
 if {[llength $short] > 0} {
-    error "pin_eco: below $margin_ps ps of setup slack or with a hold miss after the ECO: $short"
+    error "pin_eco: below its margin, or with a setup or hold miss, after the ECO: $short"
 }
 file rename -force $partial $::env(STAGE_OUT)

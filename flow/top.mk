@@ -172,13 +172,21 @@ top_VIEW_INPUTS = $(TOP_VIEWS) $(TOP_CLOCK)
 top_PIN_ECO_PINS      = u_hub/rst_core_n
 top_PIN_ECO_REACH_UM  = 80
 top_PIN_ECO_MARGIN_PS = 60
+
+# Hold has the same gap: ing_wr_data[63] into the hub's skid flops read
+# +11.8 ps on the hub's fast view and -0.6 ps in flat timing at fast/shift.
+# The pin ECO adds delay at each hub input below 15 ps on the view.
+top_PIN_ECO_HOLD_INSTANCES = u_hub
+top_PIN_ECO_HOLD_MARGIN_PS = 15
+top_PIN_ECO_HOLD_SETUP_PS  = 150
 top_GDS_ARGS    = ADDITIONAL_GDS='$(abspath $(quad_BUILD))/6_final.gds $(abspath $(hub_BUILD))/6_final.gds'
 $(eval $(call back_end_rules,top,xbar_top))
 
 $(top_BUILD)/cts.sha: | $(TOP_CLOCK)
 
-# The pin ECO's own check, seen to fail: with a margin of 1000 ps that no
-# pin reaches, the stage must stop after its route and write no database.
+# The pin ECO's own check, seen to fail: with a setup margin of 1000 ps
+# that no pin reaches, the stage must stop after its route and write no
+# database.
 .PHONY: top-pin-eco-case
 top-pin-eco-case: $(top_BUILD)/9_pin.odb
 	@mkdir -p $(top_BUILD)/pin_eco_case
@@ -186,6 +194,8 @@ top-pin-eco-case: $(top_BUILD)/9_pin.odb
 	STAGE_IN=$(top_PIN_IN) STAGE_OUT=$(top_BUILD)/pin_eco_case/9_pin.odb \
 	    ECO_SPEF=$(top_BUILD)/reports/9_pin_in.spef REPORTS=$(top_BUILD)/pin_eco_case \
 	    PIN_ECO_PINS='$(top_PIN_ECO_PINS)' PIN_ECO_REACH_UM=$(top_PIN_ECO_REACH_UM) PIN_ECO_MARGIN_PS=1000 \
+	    PIN_ECO_HOLD_INSTANCES='$(top_PIN_ECO_HOLD_INSTANCES)' PIN_ECO_HOLD_MARGIN_PS=$(top_PIN_ECO_HOLD_MARGIN_PS) \
+	    PIN_ECO_HOLD_SETUP_PS=$(top_PIN_ECO_HOLD_SETUP_PS) \
 	    $(top_STAGE) $(OPENROAD) $(FLOW_ROOT)/pin_eco.tcl > $(top_LOG)/pin_eco_case.log 2>&1 || true
-	@grep 'pin_eco: below 1000' $(top_LOG)/pin_eco_case.log
+	@grep 'pin_eco: below its margin.*u_hub/rst_core_n' $(top_LOG)/pin_eco_case.log
 	@test ! -f $(top_BUILD)/pin_eco_case/9_pin.odb

@@ -67,7 +67,7 @@ dash means the stage did not produce the figure.
    hub, release   53001af    final, GDS            +7.1      0         +5.2       0           0      12,785      release.rst
    top, release   53001af    final, GDS            -23.4     -23.4     +8.7       0           0      495         release.rst
    quad, third    b0b8281    final, GDS            +93.6     0         +8.0       0           0      3,638       third_build.rst
-   hub, third     b0b8281    final, GDS            +13.3     0         +5.9       0           0      \-          third_build.rst
+   hub, third     b0b8281    final, GDS            +13.3     0         +5.9       0           0      12,771      third_build.rst
    B1, third      7316f74    ECO route             +93.7     0         +8.1       \-          0      3,640       third_build.rst
    top, third     7316f74    detailed route        \-        \-        \-         0           \-     \-          third_build.rst
    =============  =========  ====================  ========  ========  =========  ==========  =====  ==========  ======================

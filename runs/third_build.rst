@@ -157,7 +157,8 @@ routed the block again.
    Repair pass 1           1,040, 8.4
    Repair pass 2           787, 8.4
    Repair pass 3           715, 8.6
-   Pin ECO                 798, 8.5
+   Pin ECO, reset only     798, 8.5
+   Pin ECO, with hold      924, 8.2
    Final                   38, 0.9
    ======================  ==============
 
@@ -209,10 +210,39 @@ runs it with a margin of 1000 ps.
    router markers after the route: 0
    u_hub/rst_core_n: after setup 176.4 ps, hold 181.6 ps
 
-(excerpt of ``build/xbar_top/reports/pin_eco.summary``). Flat timing at
-slow/func then passes: setup +7.1 ps, on the top's own path from the core
-reset synchronizer to the ``ing_wr_ready`` port (the flow's report read
-+17.0 ps there with both corners loaded), and +36.5 ps through the hub.
+(excerpt of ``build/xbar_top/reports/pin_eco.summary``, c8ac9e5). Flat
+timing at slow/func then passed: setup +7.1 ps, on the top's own path from
+the core reset synchronizer to the ``ing_wr_ready`` port (the flow's report
+read +17.0 ps there with both corners loaded), and +36.5 ps through the hub.
+
+The same run of flat timing failed hold at fast/shift:
+
+.. code-block:: text
+
+   hold         -0.6  ing_wr_data[63] -> u_hub/gen_write[4].u_stream/u_port/skid_data_inverted[63]$_DFFE_PP_/D
+   hold         -0.4  ing_wr_data[54] -> u_hub/gen_write[4].u_stream/u_port/skid_data_inverted[54]$_DFFE_PP_/D
+
+and its endpoint list had a third miss, -0.2 ps at the read enable of a
+reorder buffer (``u_hub/gen_read[3].u_reorder/u_buffer/u_mem/ren_in``) from
+``eng_det1_rd1_rsp_ready``.
+
+The hub's fast view read +11.8 ps and +14.2 ps of hold at those pins: the
+view has no derate on the hub's clock latency either. These are the paths
+that held the 1.1 ps margin of the earlier builds, which rested on the top's
+placement. At cfda884 the pin ECO also adds delay at every hub input whose
+hold on the view is under 15 ps: one BUFx2_ASAP7_75t_R beside the pin where
+the pin's setup slack is at least 150 ps (56 pins: 34 bits of
+``ing_wr_data`` and 22 engine address and data bits), and the RVT twin of
+the driving buffer, swapped in place, where it is less (one pin). One route
+took the reset tap and the 56 buffers, with 0 router markers, in 924 s.
+
+.. code-block:: text
+
+   hold: 56 pins buffered, 1 drivers swapped
+   router markers after the route: 0
+   u_hub/rst_core_n: after setup 176.5 ps, hold 181.5 ps
+   u_hub/ing_wr_data[63]: after hold 22.4 ps, setup 191.6 ps (buffer)
+   u_hub/eng_det1_rd1_rsp_ready: after hold 16.0 ps, setup 61.2 ps (swap)
 
 Hub sign-off time-out
 ~~~~~~~~~~~~~~~~~~~~~
@@ -225,3 +255,29 @@ thread beside the top's repair, the CI run and the own checks. The hub,
 top and B1 chip configurations now set ``patience = 3``, and the graph was
 started again at c8ac9e5 (08:30) with the top's final stage after the pin
 ECO.
+
+Hub sign-off
+~~~~~~~~~~~~
+
+The hub's run at c8ac9e5 (``patience = 3``), beside the top's pin ECO and
+the checks on the final netlists, gave SIGNOFF OPEN in 5,717 s: 28 checks
+passed, ``record`` among them (every figure within its recorded margin),
+and only the die-area goal is open under its pending row.
+
+.. table:: Hub sign-off of this build's route, against the earlier route (3da0f35)
+
+   ============================  ================  ================
+   Figure                        This build        3da0f35
+   ============================  ================  ================
+   Setup, worst                  +7.97 ps          +6.87 ps
+   Hold, worst                   +7.22 ps          +4.74 ps
+   Data slew, worst (max 320)    318.0 ps          312.9 ps
+   Port skew, slow               17.0 ps           21.6 ps
+   IR drop VDD / VSS             0.533% / 0.507%   0.533% / 0.556%
+   Cell area                     12,771 um²        \-
+   Wire length                   1,117,700 um      \-
+   Die area (goal 24,570)        28,032 um²        28,032 um²
+   ============================  ================  ================
+
+DRC ran on 58 of the die's 288 windows, as the sign-off draws them.
+

@@ -281,3 +281,40 @@ and only the die-area goal is open under its pending row.
 
 DRC ran on 58 of the die's 288 windows, as the sign-off draws them.
 
+
+Top, B1 chip and checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run: ``make -j3 signoff -o signoff-xbar_quad -o signoff-xbar_quad_b1 -o
+signoff-xbar_hub -o signoff-netlist-checks`` at 90be395 (flow inputs of
+cfda884), from 10:19; the checks on the final netlists ran beside it with
+``make signoff-netlist-checks``.
+
+.. table:: Steps (seconds)
+
+   ==========================  =====  ==========================================
+   Step                        Time   Result
+   ==========================  =====  ==========================================
+   ``signoff-netlist-checks``  3,882  exit 1: ``hub-check`` fails (48.7% against
+                                      52%); flat timing, clock tree (slow
+                                      insertion 480.9 ps, skew 80.0 ps), scan
+                                      shift, four-state, SLVT (0.71%) and
+                                      channels pass
+   ``signoff-xbar_top``        4,885  SIGNOFF FAIL: ``record`` only; 27 passed;
+                                      levels, goals open; setup +19.6 ps,
+                                      hold +10.0 ps
+   ``signoff-run-checks``      986    pass
+   ``signoff-xbar_top_b1``     4,439  SIGNOFF FAIL: ``record`` only; 28 passed;
+                                      levels, goals open
+   ``signoff-b1-checks``       2,529  pass
+   ==========================  =====  ==========================================
+
+Flat timing after the pin ECO: slow/func setup +6.3 ps, fast/func hold
++7.2 ps, fast/shift hold +0.8 ps (``eng_det0_rd1_rsp_ready`` into a reorder
+buffer's read enable, a pin at or above 15 ps on the view).
+
+The ``record`` check of the top and of the B1 chip fails on two figures:
+cell area 512.36 um² recorded as 494.54 (within 9.89) and synthesized cells
+2,996 recorded as 2,888 (within 57.8). Both grew with the repaired register
+port and the pin ECO's buffers; the records were not renewed in this
+session. ``make release`` and ``make handoff`` were not run.

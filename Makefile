@@ -111,6 +111,9 @@ ci:
 # the last step if any step failed. A flow stage that fails stops only the
 # steps that need it (with -k the others still run).
 SIGNOFF_JOBS   ?= 8
+# SIGNOFF_RECORD=--record makes each level's run write its figures to
+# runs/signoff.csv (signoff run --record); the record check is then N/A
+SIGNOFF_RECORD ?=
 SIGNOFF_STATUS  = build/signoff/status
 SIGNOFF_STEPS   = signoff-xbar_quad signoff-xbar_hub signoff-xbar_top signoff-xbar_quad_b1 \
                   signoff-xbar_top_b1 signoff-netlist-checks signoff-run-checks signoff-b1-checks
@@ -136,14 +139,14 @@ signoff-top-flow: quad-final hub-final
 	$(MAKE) --no-print-directory top-final
 
 signoff-xbar_quad: quad-final
-	$(call signoff_step,$@,signoff run signoff/xbar_quad.toml -j $(SIGNOFF_JOBS) --out build/signoff/xbar_quad)
+	$(call signoff_step,$@,signoff run signoff/xbar_quad.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/xbar_quad)
 
 signoff-xbar_hub: hub-final
-	$(call signoff_step,$@,signoff run signoff/xbar_hub.toml -j $(SIGNOFF_JOBS) --out build/signoff/xbar_hub)
+	$(call signoff_step,$@,signoff run signoff/xbar_hub.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/xbar_hub)
 
 # The top's run reads the partitions' runs
 signoff-xbar_top: signoff-top-flow signoff-xbar_quad signoff-xbar_hub
-	$(call signoff_step,$@,signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/xbar_top)
+	$(call signoff_step,$@,signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/xbar_top)
 
 # The B1 quad waits for the hub's route and repair, which hold 37 GB and
 # were killed for memory when its sign-off ran beside them

@@ -236,11 +236,11 @@ ECO_B1_FOLDER = $(patsubst $(PROJECT)/%,%,$(abspath $(ECO_B1_BUILD)))
 ECO_B1_A0     = $(patsubst $(PROJECT)/%,%,$(abspath $(dir $(ECO_B1_BASE))))
 
 eco-b1-signoff: $(ECO_B1_BUILD)/6_final.gds $(ECO_B1_BUILD)/1_synth.v $(ECO_B1_TREE)/.copied
-	signoff run signoff/xbar_quad_b1.toml -D eco_build=$(ECO_B1_FOLDER) -D a0_build=$(ECO_B1_A0) \
+	signoff run signoff/xbar_quad_b1.toml $(SIGNOFF_RECORD) -D eco_build=$(ECO_B1_FOLDER) -D a0_build=$(ECO_B1_A0) \
 	    --out build/signoff/xbar_quad_b1
 
 eco-b1-chip-signoff: $(ECO_B1_TOP)/6_final.gds
-	signoff run signoff/xbar_top_b1.toml -D eco_build=$(ECO_B1_FOLDER) --out build/signoff/xbar_top_b1
+	signoff run signoff/xbar_top_b1.toml $(SIGNOFF_RECORD) -D eco_build=$(ECO_B1_FOLDER) --out build/signoff/xbar_top_b1
 
 # ----------------------------------------------------------------------------
 # Own checks on the B1 chip

@@ -283,9 +283,9 @@ handoff_source_B1_xbar_top  = The frozen A0 top with the B1 quad. Database and G
     B1 quad's layout. Netlist and SPEF are the A0 top's, and the constraints and the LEF and Liberty are \
     written here with the B1 quad's views.
 
-handoff_note_xbar_top = The typical Liberty model reads the partitions through their slow models, \
-    because views.tcl adds the vars file's ADDITIONAL_LIBS, which name the partitions' slow views, to \
-    the typical cell libraries. Its arcs through a partition are therefore slow-corner figures.
+handoff_note_xbar_top = The typical Liberty model reads the partitions through their typical models: \
+    views.tcl takes the partitions' slow views, which the vars file's ADDITIONAL_LIBS name, and reads the \
+    typical view beside each one, and fails when one is missing.
 
 handoff_fold = fold -s -w 78 | sed 's/ *$$//'
 

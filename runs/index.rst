@@ -70,6 +70,7 @@ dash means the stage did not produce the figure.
    hub, third     b0b8281    final, GDS            +13.3     0         +5.9       0           0      12,771      third_build.rst
    B1, third      7316f74    ECO route             +93.7     0         +8.1       \-          0      3,640       third_build.rst
    top, third     7316f74    detailed route        \-        \-        \-         0           \-     \-          third_build.rst
+   top, pin ECO   cfda884    final, GDS            -16.3     -27.0     +10.0      0           0      512         third_build.rst
    =============  =========  ====================  ========  ========  =========  ==========  =====  ==========  ======================
 
 WNS, TNS and hold are the flow's own reports; the sign-off figures of each

@@ -58,19 +58,19 @@ xbar_top,bench_rate_interleaved_6_pct,100
 xbar_top,bench_rate_sequential_pct,99.3
 xbar_top,bench_workload_end_ns,30668.3
 xbar_top,bench_workload_start_ns,18908.3
-xbar_top,cell_area_um2,494.539
-xbar_top,core_area_um2,95268
-xbar_top,die_area_um2,95948.4
+xbar_top,cell_area_um2,512.356
+xbar_top,core_area_um2,95336.7
+xbar_top,die_area_um2,96017.3
 xbar_top,excepted_endpoints,1480
 xbar_top,exceptions,8
-xbar_top,hold_slack_ns,0.008705
+xbar_top,hold_slack_ns,0.010011
 xbar_top,max_delays_ns,1.176
 xbar_top,period_ns,1.176
-xbar_top,power_mw,204.039
-xbar_top,setup_slack_ns,0.026242
-xbar_top,synth_cells,2888
-xbar_top,timed_endpoints,13114
-xbar_top,wire_length_um,85809.9
+xbar_top,power_mw,203.963
+xbar_top,setup_slack_ns,0.019578
+xbar_top,synth_cells,2996
+xbar_top,timed_endpoints,13126
+xbar_top,wire_length_um,86699.1
 xbar_top_b1,bench_cycles,26101
 xbar_top_b1,bench_idle_end_ns,3395.7
 xbar_top_b1,bench_idle_start_ns,455.7

@@ -82,16 +82,16 @@ xbar_top_b1,bench_rate_interleaved_6_pct,100
 xbar_top_b1,bench_rate_sequential_pct,99.3
 xbar_top_b1,bench_workload_end_ns,30668.3
 xbar_top_b1,bench_workload_start_ns,18908.3
-xbar_top_b1,cell_area_um2,494.539
-xbar_top_b1,core_area_um2,95268
-xbar_top_b1,die_area_um2,95948.4
+xbar_top_b1,cell_area_um2,512.356
+xbar_top_b1,core_area_um2,95336.7
+xbar_top_b1,die_area_um2,96017.3
 xbar_top_b1,excepted_endpoints,1480
 xbar_top_b1,exceptions,8
-xbar_top_b1,hold_slack_ns,0.008705
+xbar_top_b1,hold_slack_ns,0.010011
 xbar_top_b1,max_delays_ns,1.176
 xbar_top_b1,period_ns,1.176
-xbar_top_b1,power_mw,203.859
-xbar_top_b1,setup_slack_ns,0.026357
-xbar_top_b1,synth_cells,2888
-xbar_top_b1,timed_endpoints,13114
-xbar_top_b1,wire_length_um,85809.9
+xbar_top_b1,power_mw,203.784
+xbar_top_b1,setup_slack_ns,0.019578
+xbar_top_b1,synth_cells,2996
+xbar_top_b1,timed_endpoints,13126
+xbar_top_b1,wire_length_um,86699.1

@@ -100,7 +100,8 @@ The project needs these tools on the machine: the `signoff` command (sign-off of
 | `make model` | Murphi models and the rate run |
 | `make bench` | `signoff --only lock,design,bench` at every level |
 | `make quad-place`, `make hub-place` | flow stages up to detailed placement (also `-synth`, `-floorplan`, `-pdn`, `-tap`, `-global-place`) |
-| `make quad-final`, `make hub-final`, `make top-final` | clock tree, global and detailed route, timing repair, the hub's port ECO, hand-off files and GDS of a level (also `-cts`, `-grt`, `-route`, `-eco`, `hub-port-eco`) |
+| `make quad-final`, `make hub-final`, `make top-final` | clock tree, global and detailed route, timing repair, the hub's port ECO, the top's pin ECO, hand-off files and GDS of a level (also `-cts`, `-grt`, `-route`, `-eco`, `hub-port-eco`, `top-pin-eco`) |
+| `make top-pin-eco-case` | the pin ECO run with a margin that it cannot reach: it fails and writes no database |
 | `make quad-check`, `make hub-check`, `make quad-gate` | floorplan targets of a placed partition (the hub's fails on its utilization, see `signoff/pending`) and the placed-partition gate |
 | `make top-pdn`, `make top-pdn-check-case` | the top's grid with its strap check, and the check seen to stop the grid of e7eba39 |
 | `make flat-timing`, `make clock-tree` | flat timing and the clock budget across the hierarchy, on the final netlists and SPEFs |
@@ -108,7 +109,7 @@ The project needs these tools on the machine: the `signoff` command (sign-off of
 | `make scan-shift`, `make four-state` | scan shift through every chain, four-state reset simulation |
 | `make eco-b1` | the B1 ECO on the routed quad, with `eco-b1-trace`, `eco-b1-equiv`, `eco-b1-count`, `eco-b1-scan-shift` and `eco-b1-signoff`; `eco-b1-chip-signoff` and `eco-b1-chip-checks` (the own checks on the B1 chip) |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC by mode and routed database of every level of A0 and B1 in `build/handoff/`, with the grant-trace report of each revision |
-| `make -j2 signoff` | every level from a clean checkout: the flows of A0 to GDS, the B1 ECO, the whole sign-off run of each level of both revisions in `build/signoff/`, and the project's checks on A0 (floorplan targets among them) and on the B1 chip; two steps at a time, with each step's exit status and wall time in `build/signoff/status` |
+| `make -j2 signoff` | every level from a clean checkout: the flows of A0 to GDS, the B1 ECO, the whole sign-off run of each level of both revisions in `build/signoff/`, and the project's checks on A0 (floorplan targets among them) and on the B1 chip; two steps at a time, with each step's exit status and wall time in `build/signoff/status`; with `SIGNOFF_RECORD=--record` each level's run writes its figures to `runs/signoff.csv` |
 | `make release` | after `make -j2 signoff`: `signoff run --release` at every level with no row in `signoff/pending`, each in `build/signoff/LEVEL.release`; it names the levels held open and fails while any is |
 | `make reg-front-proof` | the proof that the register front end's mutant left alive at 3da0f35 is equivalent under the host and reset rules, with `reg-front-proof-case`, its run without them |
 | `make early` | `signoff --early` on every level |

@@ -316,5 +316,47 @@ buffer's read enable, a pin at or above 15 ps on the view).
 The ``record`` check of the top and of the B1 chip fails on two figures:
 cell area 512.36 um² recorded as 494.54 (within 9.89) and synthesized cells
 2,996 recorded as 2,888 (within 57.8). Both grew with the repaired register
-port and the pin ECO's buffers; the records were not renewed in this
-session. ``make release`` and ``make handoff`` were not run.
+port and the pin ECO's buffers; the records were then renewed (next
+section).
+
+Records renewed
+~~~~~~~~~~~~~~~
+
+Run: ``make signoff-xbar_top SIGNOFF_RECORD=--record`` at f002159, with the
+steps it depends on taken as made (``-o``), then ``make
+signoff-xbar_top_b1 SIGNOFF_RECORD=--record`` at bfdb2fc, in the same build
+folder. The content hashes of the top's graph were compared first: every
+stage of the three levels was up to date, so neither run rebuilt a
+database. The status
+files of both steps are those of these runs.
+
+.. table:: Record runs (seconds)
+
+   ==========================  =====  ==========================================
+   Step                        Time   Result
+   ==========================  =====  ==========================================
+   ``signoff-xbar_top``        4,452  SIGNOFF OPEN: 27 passed; levels, goals
+                                      open; 24 figures written
+   ``signoff-xbar_top_b1``     3,557  SIGNOFF OPEN: 28 passed, the frozen
+                                      table among them; levels, goals open;
+                                      24 figures written
+   ==========================  =====  ==========================================
+
+The top's figures that changed in ``runs/signoff.csv``: cell area 494.5 to
+512.4 um², synthesized cells 2,888 to 2,996, timed endpoints 13,114 to
+13,126, core area 95,268 to 95,337 um², die area 95,948 to 96,017 um²,
+power 204.04 to 203.96 mW, setup +26.2 to +19.6 ps, hold +8.7 to
++10.0 ps, wire length 85,810 to 86,699 um. The B1 chip's rows changed
+in the same way (its power 203.9 to 203.8 mW).
+
+A CI run in a fresh clone at f002159, with an empty HOME, passed 25 of 25
+steps (2,547 s of steps, 43 minutes of wall time beside the top's record
+run).
+
+``make release`` at 027d961 stopped on the status of the
+``signoff-netlist-checks`` step (exit 1 from ``hub-check``) before any
+release run, as it is written to. ``make handoff`` at 0cc76f8 collected every
+level of A0 and B1 into ``build/handoff`` without an error, with the
+grant-trace reports of both revisions (A0 20 of 20 and B1 23 of 23 runs with
+0 differences from the model); the partitions' final databases were not
+made again, since their content hashes were unchanged.

@@ -360,3 +360,12 @@ level of A0 and B1 into ``build/handoff`` without an error, with the
 grant-trace reports of both revisions (A0 20 of 20 and B1 23 of 23 runs with
 0 differences from the model); the partitions' final databases were not
 made again, since their content hashes were unchanged.
+
+The worst setup and hold paths of each sign-off run of this build, by mode,
+are in ``runs/paths/`` (written by ``flow/path_excerpts.py`` from the runs'
+reports; the B1 chip's is new). They replace the excerpts of the earlier
+builds that ``clean_build.rst`` and ``port_eco_grid.rst`` name; the quad's
+and the B1 quad's paths are the same as in those builds, line for line. The
+top's worst setup path at func/SS is its own, from the core reset
+synchronizer to the ``ing_wr_ready`` port (+19.6 ps), and its worst hold
+path at FF lies inside the register front end (+10.0 ps).

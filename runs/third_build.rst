@@ -369,3 +369,25 @@ and the B1 quad's paths are the same as in those builds, line for line. The
 top's worst setup path at func/SS is its own, from the core reset
 synchronizer to the ``ing_wr_ready`` port (+19.6 ps), and its worst hold
 path at FF lies inside the register front end (+10.0 ps).
+
+DRC on other draws
+~~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC runs the deck on a draw of windows: 198 of the top's 988 and
+58 of the hub's 288. With the layouts final, other draws were run at
+9a9e09c, each in a folder of its own, beside a CI run in a fresh clone
+(25 of 25 steps passed, 2,379 s of steps):
+
+.. table:: DRC with other seeds
+
+   =========================================================  ======  ======================
+   Run                                                        Time    Result
+   =========================================================  ======  ======================
+   ``signoff run signoff/xbar_top.toml --only drc --seed 2``  5,027   PASS, 198 windows
+   ``signoff run signoff/xbar_hub.toml --only drc --seed 2``  845     PASS, 58 windows
+   ``signoff run signoff/xbar_hub.toml --only drc --seed 3``  883     PASS, 58 windows
+   ``signoff run signoff/xbar_hub.toml --only drc --seed 4``  1,024   PASS, 58 windows
+   =========================================================  ======  ======================
+
+The windows of a draw differ from the default draw's (their GDS clips
+differ), but draws may overlap; together they do not cover the whole die.

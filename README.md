@@ -55,7 +55,7 @@ The table compares the targets with what has been measured. Figures without a co
 | Hub cells | about 22,000 (plan 34,000) | 60,913 synthesized, 74,916 placed and routed | hub sign-off |
 | Top cells | (the top's own logic) | 2,996 synthesized, 4,197 placed and routed; 179,369 cells in the whole chip | top sign-off, `make check-slvt` |
 
-CI (`bash .ci/run`) passed all 25 steps in a fresh clone with an empty HOME at commit f002159 (43 minutes of wall time, beside the top's sign-off run); the commits after it change records, documents and the text of one hand-off note only. CI does not run the hub's floorplan check, which needs the hub placed (about 15 minutes); `make signoff` runs it.
+CI (`bash .ci/run`) passed all 25 steps in a fresh clone with an empty HOME at commit 9a9e09c (40 minutes of wall time, beside two DRC runs) and before that at f002159 (43 minutes, beside the top's sign-off run); the commits after 9a9e09c change the README and the run records only. CI does not run the hub's floorplan check, which needs the hub placed (about 15 minutes); `make signoff` runs it.
 
 ## RTL freeze
 
@@ -89,7 +89,7 @@ Open:
   - The partitions' timing views carry no on-chip variation derate on their internal paths, so the top's flow read the hub's inputs about 45 ps optimistic for setup and 12 ps for hold. Sign-off times the top on those views as given (its `slack` check says so), and only the project's flat timing judges the boundary with the derate.
   - The repair after routing runs its later passes and their detailed route even when a pass changes nothing (the top's passes 2 and 3 in this build).
   - The top's setup repair after routing cannot act on `scan_en` (RSZ-0075), so the flow's own report keeps -16.3 ps on that path, which sign-off's modes hold constant.
-  - DRC ran on the windows that the sign-off draws: 198 of the top's 988, 58 of the hub's 288. Other draws (`--seed`) were not run.
+  - DRC runs on the windows that the sign-off draws: 198 of the top's 988, 58 of the hub's 288. Other draws were run once the layouts were final (`signoff run --only drc --seed N`): seed 2 at the top and seeds 2 to 4 at the hub, all passing. The windows of the draws may overlap, and no run covered the whole die.
   - The feed-point IR check takes each partition's current at its M6 pin shapes rather than spread over its own grid, and each feed as an ideal source on M7 without the SoC's V7 and M8, so its 10 um pitch is an estimate; it was not run on the B1 chip or at 0.63 V.
   - The register port repair is judged at the `clk_reg` edge by one flop; a host that samples `reg_ack` through its output delay is covered by the bench with leads of 1.5 to 4.5 ns, not by a proof. `make reg-front-proof` proves the mutant left alive at 3da0f35 (`~acknowledge` stuck at 1 in `u_reg_front.start`) equivalent at the front end's outputs under the Interface's host and reset rules (SymbiYosys, PDR); `make reg-front-proof-case` finds a mismatch at step 11 without those rules. No mutant of the top's draw at 4c7198b survives.
   - 14 cells in the hub's address generators drive outputs that the hub leaves open. The hub's final netlist held 5,091 hold buffers on the earlier route, 3,097 of them in the paths to scan inputs (counted at 3da0f35, `runs/signoff_graph.rst`; not counted on this build's route). The pin ECO chooses its 56 hold buffers from the hub's fast view with a fixed 15 ps margin, not from flat timing.

@@ -389,5 +389,6 @@ Sign-off's DRC runs the deck on a draw of windows: 198 of the top's 988 and
    ``signoff run signoff/xbar_hub.toml --only drc --seed 4``  1,024   PASS, 58 windows
    =========================================================  ======  ======================
 
-The windows of a draw differ from the default draw's (their GDS clips
-differ), but draws may overlap; together they do not cover the whole die.
+The clipped GDS of the hub's seed-2 draw differs from the default draw's at
+the two window indices compared (0 and 5); the draws may still overlap, and
+together they do not cover the whole die.

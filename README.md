@@ -95,6 +95,7 @@ Open:
   - 14 cells in the hub's address generators drive outputs that the hub leaves open. The hub's final netlist held 5,091 hold buffers on the earlier route, 3,097 of them in the paths to scan inputs (counted at 3da0f35, `runs/signoff_graph.rst`; not counted on this build's route). The pin ECO chooses its 56 hold buffers from the hub's fast view with a fixed 15 ps margin, not from flat timing.
   - The repair after routing times the nets that its electrical repair adds without parasitics and relies on its next pass.
   - The hub's clock and the top's port registers scale differently between corners.
+  - `flow/pin_eco.tcl` repeats the incremental-route steps of `flow/port_eco.tcl` (about 20 lines) and, within itself, the rewiring of a net for its two kinds of buffer. Merging them changes the stage's content hash and so reruns the top's pin ECO and both top-level sign-off runs; it was left as it is.
   - The new `rewrite` burst holds the B1 ingest at its port for 42 edges per quad against the 24 it requires, and the B1 `fence` cases rely on a busy bank keeping the older read waiting until the override can start.
 
 ## Use

@@ -479,8 +479,9 @@ with one access at a time. The host must keep ``reg_we``, ``reg_addr`` and
 to fall before the next request. The block raises ``reg_ack`` within 16
 ``clk_reg`` cycles, also in the idle states and after a reset (Atacamite-XBAR
 Interface, section Register port protocol). An access during which
-``rst_core_n`` asserts is repeated after the reset unless the host had already
-seen its acknowledge (Interface, section Core reset alone). Schedule table
+``rst_core_n`` asserts is repeated after the reset unless its ``reg_ack`` was
+high at a ``clk_reg`` edge before ``rst_core_n`` fell (Interface, section Core
+reset alone). Schedule table
 words are written by setting TBL_INDEX once for each word and then writing
 TBL_DATA, which leaves TBL_INDEX unchanged.
 

@@ -426,9 +426,11 @@ outputs stay high in HOLD, GATED and WAKE, and no response is pending in those
 states, apart from a request taken as HOLD begins.
 
 The HOLD bound is counted in ``clk_core`` edges at the ports, from the last
-edge at which a valid is sampled high or a response transfers to the first
+edge at which a valid is sampled high, a response transfers or a write
+stream's ``idle`` is first sampled high after its last write, to the first
 edge at which every ready is sampled low. With no later activity it is at
-least IDLE_TIME + 1 and at most IDLE_TIME + 8 (the RTL gives IDLE_TIME + 3).
+least IDLE_TIME + 1 and at most IDLE_TIME + 8 (the RTL gives IDLE_TIME + 3
+after a valid or response and IDLE_TIME + 1 after a write's ``idle``).
 A request can still transfer in the cycle in which the block enters HOLD. It
 returns the block to RUN, and until then its response, or its write with
 ``idle`` low, is pending in HOLD. A register access keeps the block out of

@@ -55,7 +55,7 @@ The table compares the targets with what has been measured. Figures without a co
 | Hub cells | about 22,000 (plan 34,000) | 60,913 synthesized, 74,916 placed and routed | hub sign-off |
 | Top cells | (the top's own logic) | 2,996 synthesized, 4,197 placed and routed; 179,369 cells in the whole chip | top sign-off, `make check-slvt` |
 
-CI (`bash .ci/run`) passed all 25 steps in a fresh clone with an empty HOME at commit 9a9e09c (40 minutes of wall time, beside two DRC runs) and before that at f002159 (43 minutes, beside the top's sign-off run); the commits after 9a9e09c change the README and the run records only. CI does not run the hub's floorplan check, which needs the hub placed (about 15 minutes); `make signoff` runs it.
+CI (`bash .ci/run`) passed all 25 steps in a fresh clone with an empty HOME at commit 9a9e09c (40 minutes of wall time, beside two DRC runs) and before that at f002159 (43 minutes, beside the top's sign-off run); the commits after 9a9e09c change the README, the run records and two sentences of the Interface and the Integration Notes only. CI does not run the hub's floorplan check, which needs the hub placed (about 15 minutes); `make signoff` runs it.
 
 ## RTL freeze
 
